@@ -444,18 +444,18 @@ module match_arbiter
   // checks
 
   // at most one closed event per slot waits here
-  assert property (@(posedge clk) disable iff (reset) !close_taken || (closed_count - emit_event) < EVENT_COUNT_BITS'(EVENT_DEPTH))
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !close_taken || (closed_count - emit_event) < EVENT_COUNT_BITS'(EVENT_DEPTH))
     else $error("arbiter: more than %0d closed events", EVENT_DEPTH);
 
   // Winner fields are read from the engines' proposal registers in the resolve cycle. The settle
   // delays keep those registers unchanged since the input register took them.
   for (genvar s = 0; s < STUBS; s++) begin : g_stable
-    assert property (@(posedge clk) disable iff (reset) !(resolve && win[s]) || (prop_valid[s] && prop_track[s] == proposal_track[s] && prop_score[s] == proposal_score[s]))
+    assert property (@(posedge clk) disable iff (reset !== 1'b0) !(resolve && win[s]) || (prop_valid[s] && prop_track[s] == proposal_track[s] && prop_score[s] == proposal_score[s]))
       else $error("arbiter: proposal of stub %0d changed before it was resolved", s);
   end
 
   // the engines answer only the refills they were asked for
-  assert property (@(posedge clk) disable iff (reset) (refill_done & ~refill_wait) == '0)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) (refill_done & ~refill_wait) == '0)
     else $error("arbiter: refill done from an engine that was not asked");
 
 endmodule

@@ -1027,35 +1027,35 @@ module match_engine
   // checks
 
   // stub_ingest keeps within the queue's credits
-  assert property (@(posedge clk) disable iff (reset) !queue_write || queue_count != 3'(STUB_QUEUE_DEPTH))
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !queue_write || queue_count != 3'(STUB_QUEUE_DEPTH))
     else $error("engine %0d: stub pushed into a full queue", ENGINE);
 
   // every return has an outstanding request
-  assert property (@(posedge clk) disable iff (reset) !ret_valid || tag_read_pointer != tag_write_pointer)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !ret_valid || tag_read_pointer != tag_write_pointer)
     else $error("engine %0d: return without a request", ENGINE);
 
   // requests stay within the tag queue
-  assert property (@(posedge clk) disable iff (reset) !tag_push || (tag_write_pointer + TAG_POINTER_BITS'(1)) != tag_read_pointer)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !tag_push || (tag_write_pointer + TAG_POINTER_BITS'(1)) != tag_read_pointer)
     else $error("engine %0d: tag queue overrun", ENGINE);
 
   // at most eight events wait for done
-  assert property (@(posedge clk) disable iff (reset) !close_valid || close_pending != (CLOSE_POINTER_BITS+1)'(CLOSE_DEPTH))
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !close_valid || close_pending != (CLOSE_POINTER_BITS+1)'(CLOSE_DEPTH))
     else $error("engine %0d: close queue overrun", ENGINE);
 
   // the arbiter asks for a refill only when none is outstanding
-  assert property (@(posedge clk) disable iff (reset) refill_start == 2'b00 || (refill_waiting | refill_running) == 2'b00)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) refill_start == 2'b00 || (refill_waiting | refill_running) == 2'b00)
     else $error("engine %0d: refill requested while one is outstanding", ENGINE);
 
   // the last stub of an event comes with its close
-  assert property (@(posedge clk) disable iff (reset) !(close_valid && stub_push) || stub_slot == close_slot)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(close_valid && stub_push) || stub_slot == close_slot)
     else $error("engine %0d: push and close of different events in one cycle", ENGINE);
 
   // a go with a push is the go of that stub's event
-  assert property (@(posedge clk) disable iff (reset) !(event_go && stub_push) || stub_slot == event_go_slot)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(event_go && stub_push) || stub_slot == event_go_slot)
     else $error("engine %0d: push and go of different events in one cycle", ENGINE);
 
   // the set under arbitration is a list set in use
-  assert property (@(posedge clk) disable iff (reset) !start_refill || arb_set_copy == freed_count[0])
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !start_refill || arb_set_copy == freed_count[0])
     else $error("engine %0d: refill of a set that is not the oldest", ENGINE);
 
 endmodule

@@ -54,7 +54,7 @@ module track_bank
 
   // A read may only reach an event whose rows are all written. slot_written rises no earlier than the edge
   // of the event's last write, and the macro reads two edges after the grant, so it always sees the new row.
-  assert property (@(posedge clk) disable iff (reset) !rd_valid || slot_written[rd_slot])
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !rd_valid || slot_written[rd_slot])
     else $error("bank %0d: read of slot %0d before its tracks are written", BANK, rd_slot);
 
 endmodule

@@ -362,9 +362,9 @@ module track_ingest
                       && rows_later_taken <= POINTER_BITS'(BANK_ROWS - 2);
     end
 
-    assert property (@(posedge clk) disable iff (reset) occupancy_next <= LEVEL_BITS'(WRITE_QUEUE_DEPTH))
+    assert property (@(posedge clk) disable iff (reset !== 1'b0) occupancy_next <= LEVEL_BITS'(WRITE_QUEUE_DEPTH))
       else $error("write queue %0d overflow", b);
-    assert property (@(posedge clk) disable iff (reset) rows_used + POINTER_BITS'(added[b]) <= POINTER_BITS'(BANK_ROWS))
+    assert property (@(posedge clk) disable iff (reset !== 1'b0) rows_used + POINTER_BITS'(added[b]) <= POINTER_BITS'(BANK_ROWS))
       else $error("bank %0d ring overflow", b);
   end
 
@@ -394,9 +394,9 @@ module track_ingest
   end
 
   // Rings free rows by slot count, so events must retire in the order they came in.
-  assert property (@(posedge clk) disable iff (reset) !retire_taken || (retired_slot == events_retired[SLOT_BITS-1:0]))
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !retire_taken || (retired_slot == events_retired[SLOT_BITS-1:0]))
     else $error("retire of slot %0d out of order", retired_slot);
-  assert property (@(posedge clk) disable iff (reset) !retire_taken || slot_written[retired_slot])
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !retire_taken || slot_written[retired_slot])
     else $error("retire of slot %0d before its tracks are written", retired_slot);
 
 endmodule

@@ -192,7 +192,7 @@ module xbar_request
     end
 
     // A request into a full queue means the engine overran its credits.
-    assert property (@(posedge clk) disable iff (reset)
+    assert property (@(posedge clk) disable iff (reset !== 1'b0)
                      !req_valid[e] || pop[e] || !head_valid || backlog_count != BACKLOG_COUNT_BITS'(BACKLOG_DEPTH));
   end
 

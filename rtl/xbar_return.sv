@@ -60,7 +60,7 @@ module xbar_return
 
   // check the one-bank-per-engine rule
   for (genvar e = 0; e < MATCH_ENGINES; e++) begin : g_check
-    assert property (@(posedge clk) disable iff (reset) (select[e] & (select[e] - 1'b1)) == '0);
+    assert property (@(posedge clk) disable iff (reset !== 1'b0) (select[e] & (select[e] - 1'b1)) == '0);
   end
 
 endmodule
