@@ -112,6 +112,7 @@ module xbar_request
   end
 
   // rotate priority past the winner
+  // The pointer is 0 after reset, becomes the winner plus one after a grant, and holds in a cycle without one.
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
       if (reset) begin

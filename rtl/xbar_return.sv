@@ -40,6 +40,7 @@ module xbar_return
   end
 
   // return registers
+  // No stage of the return path may stall, because returns keep issue order only through the fixed bank latency.
   always_ff @(posedge clk) begin
     if (reset) begin
       ret_valid <= '0;
