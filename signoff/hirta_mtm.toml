@@ -1,0 +1,76 @@
+include = "signoff/hirta_mtm.limits.toml"
+design = "design.json"
+
+[vars]
+final = "build/layout/6_final"
+
+[files]
+synth = "build/synth/hirta_mtm.v"
+def = "$final.def"
+gds = "$final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hirta_mtm_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hirta_mtm_shift.sdc"]
+
+# Scan ports are timed in functional mode too, with the shift budget against
+# their chain's clock, so that a stitched chain leaves no port untimed.
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "scan_mode passes each reset pin around its synchronizer, and the tester drives the pins in step with the 10 ns shift clocks, so they are timed as inputs"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "each reset pin is synchronized for assertion and release in its own domain by reset_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.run", "u_apb_cdc.req", "u_apb_cdc.ack", "u_run_control.idle", "u_run_control.errors", "u_run_control.clk_in_reset"]
+reason = "levels and handshake signals, each into a two-flop sync_cell of the receiving clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_cdc.payload_address", "u_apb_cdc.payload_write", "u_apb_cdc.payload_wdata"]
+to = ["u_apb_cdc.command_address", "u_apb_cdc.command_write", "u_apb_cdc.command_wdata"]
+reason = "request payload, held while req is high and loaded in clk under the synchronized req"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_cdc.answer_rdata", "u_apb_cdc.answer_error"]
+to = ["u_apb_cdc.response_rdata", "u_apb_cdc.response_error"]
+reason = "response, held while ack is high and loaded in pclk under the synchronized ack"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and the 16 chains are stitched by location after global placement"
+
+# Bump sites at a 50 um pitch for each rail, VDD and VSS in a checkerboard,
+# each moved onto the nearest M9 strap of its net. The points follow the
+# outline of 272.6 x 183.6 um and must be moved with it.
+[power]
+sources.VDD = [["M9", 28.96, 25.0], ["M9", 28.96, 75.0], ["M9", 28.96, 125.0], ["M9", 28.96, 175.0], ["M9", 72.16, 25.0], ["M9", 72.16, 75.0], ["M9", 72.16, 125.0], ["M9", 72.16, 175.0], ["M9", 126.16, 25.0], ["M9", 126.16, 75.0], ["M9", 126.16, 125.0], ["M9", 126.16, 175.0], ["M9", 180.16, 25.0], ["M9", 180.16, 75.0], ["M9", 180.16, 125.0], ["M9", 180.16, 175.0], ["M9", 223.36, 25.0], ["M9", 223.36, 75.0], ["M9", 223.36, 125.0], ["M9", 223.36, 175.0]]
+sources.VSS = [["M9", 47.36, 50.0], ["M9", 47.36, 100.0], ["M9", 47.36, 150.0], ["M9", 101.36, 50.0], ["M9", 101.36, 100.0], ["M9", 101.36, 150.0], ["M9", 155.36, 50.0], ["M9", 155.36, 100.0], ["M9", 155.36, 150.0], ["M9", 198.56, 50.0], ["M9", 198.56, 100.0], ["M9", 198.56, 150.0], ["M9", 252.56, 50.0], ["M9", 252.56, 100.0], ["M9", 252.56, 150.0]]
