@@ -1,0 +1,195 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who saw only the
+requirements and the plan, and who worked concrete cases through it. Each
+finding below has a failing case, and the plan was changed where a fix is
+given. A test named ``+test=NAME`` is a run of the top testbench with that
+plusarg. Every high finding is covered by a test or a run. The last table
+holds faults found later, while the latency budget and the register map of
+the specification were derived.
+
+Findings on the plan
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - 1
+     - Rows were freed only when an engine read them. Twenty-six events
+       without stubs, each with five tracks per bank, fill the 128 rows of
+       every ring, and ``track_ready`` stays low for good. A bank that no
+       window covers fills up the same way.
+     - high
+     - An event retires when arbitration has finished with it, and every bank
+       then frees that event's rows, read or not.
+     - ``+test=retire``
+   * - 2
+     - A beat brings two tracks, and a bank writes one a cycle. Forty tracks
+       for bank 3 overrun a shallow write queue while rows are still free, and
+       a track is lost.
+     - high
+     - ``track_ready`` also drops when the next beat might not fit the write
+       queues, counting the lag of the ready register. The queues stay four
+       deep.
+     - ``+test=limits``
+   * - 3
+     - The latency assumed that an event's tracks were complete before its
+       last stub. Fed back to back, the stubs of an event end after 16 cycles
+       and its tracks after 20, so event 0 took 38 cycles and later events
+       more.
+     - high
+     - ``stub_ready`` was held on the last stub until its ``track_last`` had
+       been accepted. Row (b) replaced this with whole-event gating.
+     - ``+test=workload``, ``+test=backpressure``
+   * - 4
+     - With 6 or 7 engines one engine holds three stubs (30 pairs), which adds
+       10 cycles of latency, beyond 36. With 9 or 10 engines the track link
+       still holds the interval at 20.
+     - high
+     - ``MATCH_ENGINES`` is 8, or 9 or 10 only if 8 engines synthesize well
+       under 50,000 cells. The interval goal stays at 20.
+     - trial synthesis run, with its cell count and the chosen count, and
+       ``+test=workload``
+   * - 5
+     - With a plain synchronous reset a port could accept a transfer at the
+       edge at which the logic behind it was reset, and a reset of the ``clk``
+       domain in mid-traffic shifted the pairing of stub and track events for
+       good.
+     - high
+     - The port registers close one edge before the logic behind them enters
+       reset. A ``clk``-domain reset discards every event in flight, closes
+       the ports until the run bit rises again and sets the sticky
+       ``STATUS.clk_reset``. Row (c) covers how assertion is timed.
+     - ``+test=reset_clk``, ``+test=reset_pclk``, ``+test=reset_both``
+   * - 6
+     - A best-four list loses matches that the rule of the best free track
+       makes. Stubs 0 to 3 claim tracks 0 to 3 in round 1, all four entries of
+       stub 4 are then claimed, and yet track 4 is free.
+     - medium
+     - An unmatched stub whose four entries are all claimed refills its list,
+       fetching again with the claimed tracks masked.
+     - ``+test=refill``
+   * - 7
+     - Table writes were accepted with the run bit clear while events were
+       still buffered, so the candidates depended on the sorter's timing.
+     - medium
+     - A table access needs ``STATUS.idle``, and ends with ``apb_pslverr``
+       otherwise.
+     - ``+test=run_stop``, ``+test=tables``
+   * - 8
+     - Events with random phi are rarely free of bank conflicts. The busiest
+       bank typically serves about twice its even share of reads, and the rate
+       falls to about 22 M events/s.
+     - medium
+     - The target stays defined on conflict-free events. A random-phi run
+       reports its own interval, and the README states it. Reads of one row in
+       one cycle may share a grant.
+     - ``+test=random_phi``
+   * - 9
+     - SLVT headroom kept back for the ECO could not be spent, because the ECO
+       adds SLVT only through the instances it touches. A 30 ps margin leaves
+       endpoints 9.5 ps short at 1.15 GHz.
+     - medium
+     - The flow repairs the base with a 40 ps setup margin, and the base keeps
+       at most 22% SLVT.
+     - base sign-off run, with the count of endpoints within 40 ps
+   * - 10
+     - 0.870 ns is 1.1494 GHz, and the locked bound of 0.909 ns on crossing
+       paths was longer than the ECO period.
+     - medium
+     - The ECO period is 0.8696 ns, and the crossing bound is locked at
+       0.8696 ns.
+     - ECO sign-off run
+
+Two requests were not taken. A limit of exactly 50,000 cells was asked for,
+but the limit stays a ceiling at twice the planned size, because synthesis
+settings alone move the count by half. The sizing rule holds the planned size
+and the README reports it. Locked goals for insertion delay, skew, SLVT share
+and ECO touches were also asked for. The sign-off clock figures count only
+registers and miss the 24 macro clock pins, so the project's own scripts
+measure insertion and skew. They also measure the SLVT share and the touch
+count, and the touch limit is a goal of the ECO configuration.
+
+Second reading of the plan
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - a
+     - Clearing the run bit stopped each stream at its own next event
+       boundary. With tracks one event ahead, the track port closed after
+       event n+1 and the stub port after event n, so event n+1 never retired
+       and the block never went idle.
+     - high
+     - Both ports finish the highest event begun on either port, then close.
+     - ``+test=run_stop``
+   * - b
+     - A registered ``stub_ready`` could not hold back a last stub that it had
+       not yet seen, so the last stub entered before its tracks were complete
+       and the latency was 38 cycles.
+     - high
+     - Whole events are gated. ``stub_ready`` is low after each ``stub_last``
+       until the next event's tracks are written, and its flop sees
+       ``stub_valid`` and ``stub_last`` at the pins.
+     - ``+test=workload``, ``+test=backpressure``
+   * - c
+     - Asynchronous reset assertion changed the ready and valid outputs at any
+       time in a cycle, while the neighbours that share ``clk`` were still
+       running and sampling them.
+     - high
+     - Assertion is synchronized as well as release, and the two cycles this
+       takes are counted in the minimum reset length.
+     - ``+test=reset_clk``, ``+test=reset_both``
+   * - d
+     - With every engine fetching its lower bank first, two engines on one pair
+       of banks run through the same bank in turn, and no 160-pair event was
+       free of conflicts.
+     - high
+     - Odd engines fetch their upper bank first, ties are broken by track
+       index so the order changes no result, and the workload uses the
+       160-pair event.
+     - ``+test=workload``
+
+Found while deriving the budget
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - e
+     - With fetches started on each stub's arrival, engines run one cycle apart
+       because stubs arrive one a cycle. Two engines on one pair of banks then
+       meet on a bank at every change of bank, whatever their fetch order, and
+       with eight engines busy on eight banks no event is free of conflicts.
+     - high
+     - Every engine starts the fetches of an event in the cycle after the
+       event's close reaches it. The latency budget still closes at 35
+       cycles.
+     - ``+test=workload``
+   * - f
+     - With 9 or 10 engines, the tables of engines 8 and 9 would fall on the
+       addresses of ``TABLE_ALL``.
+     - low
+     - None for 8 engines. A count above 8 must move ``TABLE_ALL`` out of the
+       table window.
+     - ``+test=tables``
