@@ -1,0 +1,20 @@
+# Hirta-MTM implementation
+
+.DEFAULT_GOAL := help
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+TOP := hirta_mtm
+BUILD := build
+
+include tools/tools.mk
+include flow/synth.mk
+include flow/layout.mk
+include flow/ci.mk
+include tests/tests.mk
+include tests/unit/unit.mk
+include tests/checks.mk
+include model/model.mk
+
+.PHONY: help
+help:
+	@echo "make cases | bench | bench-sim | unit | scan-shift | reset-x | synth | equiv | floorplan | place | picture | model | ci | signoff"
