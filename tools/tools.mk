@@ -22,3 +22,5 @@ EQUIV_NETLIST_COPY = python3 tools/equiv_netlist.py
 EQUIV_REFERENCE = gatesyn ref --threads $(THREADS) --top $(3) $(addprefix --lib ,$(4)) \
   $(addprefix --remove-port ,$(2)) -o $(1) --findings $(1).findings $(5)
 EQUIV_GOLDEN_X = $$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(1) && echo dont_care || echo free)
+
+SIM_BENCH = $(SIM) -f $(2) --top $(1) --seed 1
