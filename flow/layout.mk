@@ -28,7 +28,7 @@ define layout_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "layout: inputs of $(basename $(@F)) changed"; fi
 endef
 
-$(LAYOUT_DIR)/1_floorplan.sha256: FORCE
+$(LAYOUT_DIR)/1_floorplan.sha256: $(LAYOUT_NETLIST) FORCE
 	$(call layout_hash,$(FLOORPLAN_INPUTS))
 
 $(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/1_floorplan.sha256
@@ -65,7 +65,7 @@ $(LAYOUT_PICTURE): $(LAYOUT_DIR)/2_place.def scripts/layout_picture.tcl scripts/
 # Clock tree, routing and the final stage
 
 BACKEND_THREADS := 8
-BACKEND_ENV = $(LAYOUT_ENV) LAYOUT_THREADS=$(BACKEND_THREADS)
+BACKEND_ENV = $(LAYOUT_ENV) LAYOUT_THREADS=$(BACKEND_THREADS) CTS_SKEW_OPTION=$(PNR_CTS_SKEW_OPTION)
 ROUTED_PICTURE := doc/images/$(TOP)_routed.png
 
 CTS_INPUTS = $(LAYOUT_DIR)/2_place.def $(LAYOUT_SDC) flow/config.tcl flow/cts.tcl

@@ -72,5 +72,8 @@ reason = "flops are swapped for scan flops after the floorplan and the 16 chains
 # each moved onto the nearest M9 strap of its net. The points follow the
 # outline of 272.6 x 183.6 um and must be moved with it.
 [power]
+workload = "test=workload,seed=1"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
 sources.VDD = [["M9", 28.96, 25.0], ["M9", 28.96, 75.0], ["M9", 28.96, 125.0], ["M9", 28.96, 175.0], ["M9", 72.16, 25.0], ["M9", 72.16, 75.0], ["M9", 72.16, 125.0], ["M9", 72.16, 175.0], ["M9", 126.16, 25.0], ["M9", 126.16, 75.0], ["M9", 126.16, 125.0], ["M9", 126.16, 175.0], ["M9", 180.16, 25.0], ["M9", 180.16, 75.0], ["M9", 180.16, 125.0], ["M9", 180.16, 175.0], ["M9", 223.36, 25.0], ["M9", 223.36, 75.0], ["M9", 223.36, 125.0], ["M9", 223.36, 175.0]]
 sources.VSS = [["M9", 47.36, 50.0], ["M9", 47.36, 100.0], ["M9", 47.36, 150.0], ["M9", 101.36, 50.0], ["M9", 101.36, 100.0], ["M9", 101.36, 150.0], ["M9", 155.36, 50.0], ["M9", 155.36, 100.0], ["M9", 155.36, 150.0], ["M9", 198.56, 50.0], ["M9", 198.56, 100.0], ["M9", 198.56, 150.0], ["M9", 252.56, 50.0], ["M9", 252.56, 100.0], ["M9", 252.56, 150.0]]
