@@ -495,6 +495,15 @@ module hirta_mtm_tb;
       end
     end
 
+    // Take a workload event's 16 stubs in 16 consecutive cycles. Its tracks are written before its first
+    // stub and every engine queue has room, so whole-event gating and credits give stub_ready no reason to drop.
+    if (header_field(stub_segment, 33, 1) && stub_on && stub_event_words != 0 && stub_valid
+        && stub_ready !== 1'b1) begin
+      errors++;
+      $error("[%s] stub_ready low after %0d stubs of workload event %0d, a bubble inside the event",
+             now(), stub_event_words, stub_segment_events);
+    end
+
     if (stub_valid && stub_ready === 1'b1) begin
       stub_fire = 1'b1;
       // a stub of event n may enter only after track event n has ended
@@ -951,7 +960,20 @@ module hirta_mtm_tb;
     for (int s = 0; s < segments; s++) run_segment(s);
   endtask
 
+  // engines in the order 7, 0, 6, 1, ... so that consecutive reads never use the same engine
+  function automatic int alternate_engine(input int position);
+    return position % 2 ? position / 2 : engines - 1 - position / 2;
+  endfunction
+
+  task automatic read_engine_value(input int engine, input int entry, input logic [31:0] expected);
+    logic [31:0] value;
+    apb_read(table_address(engine, entry), value);
+    if (value !== expected)
+      fail($sformatf("table of engine %0d entry %0d reads %h, expected its own value %h", engine, entry, value, expected));
+  endtask
+
   task automatic test_tables();
+    logic [31:0] engine_values [0:15];
     logic [31:0] value;
     logic [31:0] status;
     logic [40:0] line;
@@ -998,6 +1020,35 @@ module hirta_mtm_tb;
     read_table((engine + 1) % engines, entry);
     apb_write(table_address(engine, entry), table_now[entry]);
     read_table(engine, entry);
+
+    // give one entry a different value in every engine and read it back changing engine each time
+    entry = (seed * 53 + 19) % 256;
+    for (int e = 0; e < engines; e++) begin
+      engine_values[e] = {next_random(misc_random) & 32'hFFFF_FFF0} | 32'(e);
+      apb_write(table_address(e, entry), engine_values[e]);
+    end
+    for (int round = 0; round < 2; round++) begin
+      for (int i = 0; i < engines; i++) read_engine_value(alternate_engine(i), entry, engine_values[alternate_engine(i)]);
+    end
+    $display("[%s] entry %0d holds a different value in each of %0d engines", now(), entry, engines);
+
+    // restore the entry through TABLE_ALL and read it from every engine
+    write_tables(entry, table_now[entry]);
+    for (int i = 0; i < engines; i++) read_table(alternate_engine(i), entry);
+
+    // rewrite one engine's entry and check that the others keep the broadcast value
+    engine = (seed + 3) % engines;
+    entry = (seed * 71 + 101) % 256;
+    value = table_now[entry] ^ 32'h5A5A_A5A5;
+    apb_write(table_address(engine, entry), value);
+    for (int i = 0; i < engines; i++) begin
+      if (alternate_engine(i) == engine) read_engine_value(engine, entry, value);
+      else read_table(alternate_engine(i), entry);
+      read_table(alternate_engine(engines - 1 - i), (entry + i + 1) % 256);
+    end
+    apb_write(table_address(engine, entry), table_now[entry]);
+    for (int i = 0; i < engines; i++) read_table(alternate_engine(i), entry);
+    $display("[%s] engine %0d entry %0d rewritten alone, the other engines keep the broadcast value", now(), engine, entry);
 
     // refuse table access while running
     set_run(1'b1);

@@ -308,36 +308,45 @@ def write_table(directory, table):
 # conflict-free 160-pair workload
 
 def workload_event(rng, table, addresses):
-    tracks_by_pair = []
-    tracks = []
-    for pair in range(4):
-        boundary = (2 * pair + 1) * 512
-        group = (tracks_in(rng, 5, boundary - 24, boundary - 1, -300, 300)
-                 + tracks_in(rng, 5, boundary, boundary + 23, -300, 300))
-        tracks_by_pair.append(group)
-        tracks += group
-    rng.shuffle(tracks)
+    for _ in range(200):
+        # draw five tracks per bank, close to the boundary of its pair
+        by_bank = []
+        for bank in range(8):
+            boundary = (bank | 1) * 512
+            low = boundary - 24 if bank % 2 == 0 else boundary
+            by_bank.append(tracks_in(rng, 5, low, low + 23, -300, 300))
 
-    # Stub k sits on engine k mod 8. Engines 2m and 2m+1 share the boundary of banks 2m and 2m+1,
-    # where the even engine fetches the lower bank first and the odd one the upper.
-    stubs = []
-    for index in range(16):
-        pair = (index % 8) // 2
-        boundary = (2 * pair + 1) * 512
-        target = model.Track(rng.pick(tracks_by_pair[pair]), 0)
-        while True:
-            address = rng.pick(addresses)
-            entry = model.Entry(table[address])
-            pred_phi = min(max(target.phi + rng.between(-3, 3), boundary - 6), boundary + 5)
-            word = stub_word(rng, table, address, pred_phi, target.tanl + rng.between(-2, 2))
-            if word is not None and entry.phi_window >= 10:
-                break
-        stubs.append(word)
+        # Send the tracks round-robin over the banks, so that the two tracks of a beat never share a bank
+        # and no write queue fills.
+        tracks = [by_bank[bank][turn] for turn in range(5) for bank in range(8)]
 
-    item = model.Event(stubs, tracks, table)
-    if item.bank_reads(table) != [20] * 8 or item.engine_reads(table) != [20] * 8:
-        raise RuntimeError("workload event is not 20 reads per bank and engine")
-    return event(rng, stubs, tracks)
+        # Stub k sits on engine k mod 8. Engines 2m and 2m+1 share the boundary of banks 2m and 2m+1,
+        # where the even engine fetches the lower bank first and the odd one the upper.
+        stubs = []
+        for pair in range(4):
+            boundary = (2 * pair + 1) * 512
+            targets = rng.shuffle(by_bank[2 * pair] + by_bank[2 * pair + 1])[:4]
+            for target in targets:
+                target = model.Track(target, 0)
+                while True:
+                    address = rng.pick(addresses)
+                    entry = model.Entry(table[address])
+                    pred_phi = min(max(target.phi + rng.between(-3, 3), boundary - 6), boundary + 5)
+                    word = stub_word(rng, table, address, pred_phi, target.tanl + rng.between(-2, 2))
+                    if word is not None and entry.phi_window >= 10:
+                        break
+                stubs.append(word)
+
+        # deal the four stubs of pair m to stubs 2m, 2m+1, 2m+8 and 2m+9
+        stubs = [stubs[4 * ((index % 8) // 2) + 2 * (index // 8) + index % 2] for index in range(16)]
+
+        # keep an event whose stubs all have different best tracks, so that round 1 matches all 16
+        item = model.Event(stubs, tracks, table)
+        if item.bank_reads(table) != [20] * 8 or item.engine_reads(table) != [20] * 8:
+            raise RuntimeError("workload event is not 20 reads per bank and engine")
+        if len(item.matches) == 16 and item.last_round == 1 and item.refills == 0:
+            return event(rng, stubs, tracks)
+    raise RuntimeError("no workload event matches every stub in round 1")
 
 
 def workload(directory, table, rng):
