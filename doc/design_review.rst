@@ -29,7 +29,7 @@ Findings on the plan
      - high
      - An event retires when arbitration has finished with it, and every bank
        then frees that event's rows, read or not.
-     - ``+test=retire``
+     - ``+test=limits`` (40 events without stubs, stubs on banks 0 to 3 only)
    * - 2
      - A beat brings two tracks, and a bank writes one a cycle. Forty tracks
        for bank 3 overrun a shallow write queue while rows are still free, and
@@ -47,7 +47,7 @@ Findings on the plan
      - high
      - ``stub_ready`` was held on the last stub until its ``track_last`` had
        been accepted. Row (b) replaced this with whole-event gating.
-     - ``+test=workload``, ``+test=backpressure``
+     - ``+test=workload``, ``+test=limits`` (stubs ahead of tracks)
    * - 4
      - With 6 or 7 engines one engine holds three stubs (30 pairs), which adds
        10 cycles of latency, beyond 36. With 9 or 10 engines the track link
@@ -67,7 +67,7 @@ Findings on the plan
        reset. A ``clk``-domain reset discards every event in flight, closes
        the ports until the run bit rises again and sets the sticky
        ``STATUS.clk_reset``. Row (c) covers how assertion is timed.
-     - ``+test=reset_clk``, ``+test=reset_pclk``, ``+test=reset_both``
+     - ``+test=reset_clk``, ``+test=reset_apb``, ``+test=reset_both``
    * - 6
      - A best-four list loses matches that the rule of the best free track
        makes. Stubs 0 to 3 claim tracks 0 to 3 in round 1, all four entries of
@@ -91,7 +91,7 @@ Findings on the plan
      - The target stays defined on conflict-free events. A random-phi run
        reports its own interval, and the README states it. Reads of one row in
        one cycle may share a grant.
-     - ``+test=random_phi``
+     - ``+test=random`` (``FIGURE random_interval_cycles``)
    * - 9
      - SLVT headroom kept back for the ECO could not be spent, because the ECO
        adds SLVT only through the instances it touches. A 30 ps margin leaves
@@ -145,7 +145,8 @@ Second reading of the plan
      - Whole events are gated. ``stub_ready`` is low after each ``stub_last``
        until the next event's tracks are written, and its flop sees
        ``stub_valid`` and ``stub_last`` at the pins.
-     - ``+test=workload``, ``+test=backpressure``
+     - ``+test=workload`` (fails on a gap in ``stub_ready`` inside an event),
+       ``+test=limits`` (stubs ahead of tracks)
    * - c
      - Asynchronous reset assertion changed the ready and valid outputs at any
        time in a cycle, while the neighbours that share ``clk`` were still
@@ -164,8 +165,8 @@ Second reading of the plan
        160-pair event.
      - ``+test=workload``
 
-Found while deriving the budget
--------------------------------
+Found while deriving the budget and integrating
+-----------------------------------------------
 
 .. list-table::
    :header-rows: 1
@@ -182,9 +183,9 @@ Found while deriving the budget
        meet on a bank at every change of bank, whatever their fetch order, and
        with eight engines busy on eight banks no event is free of conflicts.
      - high
-     - Every engine starts the fetches of an event in the cycle after the
-       event's close reaches it. The latency budget still closes at 35
-       cycles.
+     - Every engine starts the fetches of an event together, ``GO_DELAY``
+       cycles after the stub ingest deals stub 7 (or closes a shorter event).
+       The budget closes at 31 cycles, and the workload measures 30.
      - ``+test=workload``
    * - f
      - With 9 or 10 engines, the tables of engines 8 and 9 would fall on the
@@ -193,3 +194,23 @@ Found while deriving the budget
      - None for 8 engines. A count above 8 must move ``TABLE_ALL`` out of the
        table window.
      - ``+test=tables``
+   * - g
+     - The engines are exactly saturated by the 160-pair event. When an event
+       needs a second round or a refill, its list set is freed late, and the
+       engines wait about three cycles for it before they start the event two
+       later. Fed back to back, three such events in eight gave an interval of
+       20.68 cycles and a latency that grew to 53.
+     - medium
+     - None in the RTL. The goals are defined on conflict-free events whose
+       stubs all match in round 1, as the latency budget counts, and the
+       workload is drawn so. Events with later rounds cost throughput, which
+       the random run reports.
+     - ``+test=workload``, ``+test=random``
+   * - h
+     - Each bank writes one track a cycle. Tracks sent in phi order bring two
+       tracks a beat into one bank, so the write queue fills and
+       ``track_ready`` halves the track rate.
+     - low
+     - None. The track port stays correct under any order. The workload sends
+       its tracks in bank order.
+     - ``+test=limits`` (40 tracks in one bank)
