@@ -24,3 +24,6 @@ EQUIV_REFERENCE = gatesyn ref --threads $(THREADS) --top $(3) $(addprefix --lib 
 EQUIV_GOLDEN_X = $$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(1) && echo dont_care || echo free)
 
 SIM_BENCH = $(SIM) -f $(2) --top $(1) --seed 1
+
+# skew bound of the clock tree builder
+PNR_CTS_SKEW_OPTION = -max_skew
