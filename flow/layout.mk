@@ -65,12 +65,14 @@ $(LAYOUT_PICTURE): $(LAYOUT_DIR)/2_place.def scripts/layout_picture.tcl scripts/
 # Clock tree, routing and the final stage
 
 BACKEND_THREADS := 8
-BACKEND_ENV = $(LAYOUT_ENV) LAYOUT_THREADS=$(BACKEND_THREADS) CTS_SKEW_OPTION=$(PNR_CTS_SKEW_OPTION)
+LAYOUT_SHIFT_SDC ?= $(SDC_SHIFT)
+BACKEND_ENV = $(LAYOUT_ENV) LAYOUT_SHIFT_SDC=$(LAYOUT_SHIFT_SDC) LAYOUT_THREADS=$(BACKEND_THREADS) \
+  CTS_SKEW_OPTION=$(PNR_CTS_SKEW_OPTION)
 ROUTED_PICTURE := doc/images/$(TOP)_routed.png
 
-CTS_INPUTS = $(LAYOUT_DIR)/2_place.def $(LAYOUT_SDC) flow/config.tcl flow/cts.tcl
-ROUTE_INPUTS = $(LAYOUT_DIR)/3_cts.def $(LAYOUT_SDC) flow/config.tcl flow/route.tcl
-FINAL_INPUTS = $(LAYOUT_DIR)/4_route.def $(LAYOUT_SDC) flow/config.tcl flow/finish.tcl
+CTS_INPUTS = $(LAYOUT_DIR)/2_place.def $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) flow/config.tcl flow/cts.tcl
+ROUTE_INPUTS = $(LAYOUT_DIR)/3_cts.def $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) flow/config.tcl flow/route.tcl
+FINAL_INPUTS = $(LAYOUT_DIR)/4_route.def $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) flow/config.tcl flow/finish.tcl
 GDS_INPUTS = $(LAYOUT_DIR)/5_final.def flow/config.tcl flow/gds.py
 
 .PHONY: cts route final clock-report slvt-share setup-headroom picture-routed

@@ -63,7 +63,9 @@ EQUIV_REMOVED_PORTS := scan_out
 EQUIV_CONSTANTS := scan_en: 0
 EQUIV_CLOCKS := 'clk', 'pclk'
 EQUIV_DIR := $(BUILD)/equiv/$(EQUIV_NAME)
-EQUIV_LIBS := $(SLOW_LIBS) $(MACRO_LIBS)
+# layout netlists also hold SLVT clock buffers and repair cells
+SLVT_LIBS := $(subst _RVT_,_SLVT_,$(filter %_RVT_SS_nldm_211120.lib.gz %_RVT_SS_nldm_220122.lib.gz %_RVT_SS_nldm_220123.lib,$(SLOW_LIBS)))
+EQUIV_LIBS := $(SLOW_LIBS) $(SLVT_LIBS) $(MACRO_LIBS)
 empty :=
 space := $(empty) $(empty)
 comma := ,

@@ -2,7 +2,7 @@ include = "signoff/hirta_mtm.limits.toml"
 design = "design.json"
 
 [vars]
-final = "build/layout/6_final"
+final = "build/layout/5_final"
 
 [files]
 synth = "build/synth/hirta_mtm.v"
