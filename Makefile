@@ -10,6 +10,7 @@ include tools/tools.mk
 include flow/synth.mk
 include flow/layout.mk
 include flow/ci.mk
+include flow/signoff.mk
 include tests/tests.mk
 include tests/unit/unit.mk
 include tests/checks.mk

@@ -1,5 +1,6 @@
 include = "signoff/hirta_mtm.limits.toml"
 design = "design.json"
+patience = 3
 
 [vars]
 final = "build/layout/5_final"

@@ -1,0 +1,48 @@
+# Sign-off of the base database
+
+SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
+OWN_CHECKS := scan-shift-final reset-x clock-report slvt-share setup-headroom check-floorplan-final
+
+.PHONY: signoff signoff-tool signoff-own $(addprefix own-,$(OWN_CHECKS))
+
+# Rebuild to GDS, then run the sign-off command and every own check, even
+# after a failure, so that one run lists all misses.
+signoff: final
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-tool || status=1; \
+	$(MAKE) --no-print-directory signoff-own || status=1; \
+	exit $$status
+
+signoff-tool:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)
+
+signoff-own:
+	@mkdir -p $(BUILD)/signoff/own
+	@passed=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory own-$$check > $(BUILD)/signoff/own/$$check.log 2>&1; then \
+	    passed=$$((passed + 1)); echo "own: $$check passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "own: $$check FAILED"; tail -n 15 $(BUILD)/signoff/own/$$check.log; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+own-scan-shift-final:
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(LAYOUT_DIR)/5_final.v
+
+own-reset-x:
+	$(MAKE) --no-print-directory reset-x
+
+own-clock-report:
+	$(MAKE) --no-print-directory clock-report
+
+own-slvt-share:
+	$(MAKE) --no-print-directory slvt-share
+
+own-setup-headroom:
+	$(MAKE) --no-print-directory setup-headroom
+
+own-check-floorplan-final:
+	python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/5_final.def --settings flow/config.tcl

@@ -1,0 +1,66 @@
+Runs
+====
+
+Each row is a run that decided something. Setup figures are at the slow
+corner in the functional mode, hold figures the worst over both modes and the
+slow and fast corners, from the flow's own timing unless the row says
+sign-off. Area is the design area that the tool reports (synthesis: standard cells only; layout: cells and macros, without fill).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 10 8 8 10 8 10 16
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - synth-1
+     - synthesis
+     - -12 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 14,581
+     - :doc:`2026-12-23_synthesis_engine_count`
+   * - synth-2
+     - synthesis
+     - +16 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 14,009
+     - :doc:`2026-12-23_synthesis_engine_count`
+   * - place-1
+     - placement
+     - +49.1
+     - 0
+     - not repaired
+     - 0
+     - n/a
+     - 22,117
+     - :doc:`2026-12-23_floorplan_placement`
+   * - bench-1
+     - RTL testbench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`2026-12-23_workload_interval`
+   * - route-1
+     - GDS
+     - +59.9
+     - 0
+     - +7.5
+     - 0
+     - 0 (router)
+     - 22,990
+     - :doc:`2026-12-23_first_pass_route`
