@@ -16,8 +16,9 @@ leave for the sorter as 64-bit muon candidates, one a cycle.
 
 The block is one flat level, ``hirta_mtm``, in ASAP7. A flat run sees the
 engines, the banks and the crossbar between them together, and the crossbar
-sets both timing and congestion. The block has about 50,000 cells after scan
-insertion and 16 SRAM macros: one ``fakeram7_256x32`` propagation table per
+sets both timing and congestion. The block was planned at about 50,000 cells
+after scan insertion and synthesizes to about 97,000 (see the first synthesis
+record in runs/), with 16 SRAM macros: one ``fakeram7_256x32`` propagation table per
 match engine and eight ``fakeregfile_128x64`` track banks. The number of match
 engines is the parameter ``MATCH_ENGINES`` in the package ``hirta_pkg``. This
 specification is written for 8.
@@ -743,6 +744,11 @@ every touched instance became SLVT the share would stay within 22% + 3% = 25%,
 the specification's cap.
 
 .. _eco:
+
+Because the block is one flat level with no hardened partition inside it,
+sign-off times it flat in one session for each mode and corner. Flat timing
+across a hierarchy of separately hardened levels does not apply, and the
+project has no script for it.
 
 The 1.15 GHz ECO
 ----------------

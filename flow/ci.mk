@@ -29,7 +29,7 @@ ci:
 	test $$failed -eq 0
 
 ci-signoff-bench:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,goals --out $(CI_DIR)/signoff-bench
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants,goals --out $(CI_DIR)/signoff-bench
 
 ci-cases-check:
 	$(MAKE) --no-print-directory cases-check

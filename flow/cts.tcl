@@ -24,8 +24,8 @@ read_sdc $::env(LAYOUT_SDC)
 unset_case_analysis [get_ports {scan_en scan_mode}]
 source $platform_dir/setRC.tcl
 
-# Estimate clock wires as M5. The platform's clock value (51 ohm/um) is that of the lowest layers and overstates
-# insertion by about a third.
+# Estimate clock wires as M5 (19 ohm/um), where the tree is routed. The platform's clock value of 51 ohm/um is that
+# of the lowest layers.
 set_wire_rc -clock -layer M5
 
 # SLVT is allowed from here on, up to the plan's share, which is checked below.
@@ -54,7 +54,8 @@ puts "cts: [llength $sram_clocks] SRAM clock pins taken off the clock"
 # buffer the ports
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
 
-# Build the tree from SLVT buffers. With RVT the slow corner reached 360 ps before routing, over the 350 ps cap.
+# Build the tree from SLVT buffers. With RVT buffers the slow corner reached 358 ps before routing, over the 350 ps
+# cap.
 set clock_buffers [lmap size {4f 6f 8 10 12f 16f 24} {string cat BUFx $size _ASAP7_75t_SL}]
 set cts_options [list -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_SL -apply_ndr half]
 

@@ -93,7 +93,10 @@ def main():
     if errors:
         raise SystemExit("gds: %d errors, no GDS written" % errors)
 
-    final.write(args.out)
+    # Leave the date out, so that the same DEF gives the same file.
+    save_options = kdb.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    final.write(args.out, save_options)
     instances = sum(1 for _ in final.cell(top).each_inst())
     print("gds: wrote %s, %d cells, %d instances in %s" % (args.out, final.cells(), instances, top))
     return 0

@@ -20,11 +20,11 @@ floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 place: $(LAYOUT_DIR)/2_place.odb
 
 # Hash a stage's inputs and touch the hash file only when a hash changes, so
-# that new dates alone redo no stage. A second argument replaces the
-# environment that is hashed with the command.
+# that new dates alone redo no stage. A second argument replaces the command
+# that is hashed with them.
 define layout_hash
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(PNR) $(or $(2),$(LAYOUT_ENV))' | sha256sum; } > $@.new
+	@{ sha256sum $(1); echo '$(or $(2),$(PNR) $(LAYOUT_ENV))' | sha256sum; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "layout: inputs of $(basename $(@F)) changed"; fi
 endef
 
@@ -84,7 +84,7 @@ route: $(LAYOUT_DIR)/4_route.odb
 final: $(LAYOUT_DIR)/5_final.gds
 
 $(LAYOUT_DIR)/3_cts.sha256: $(LAYOUT_DIR)/2_place.odb FORCE
-	$(call layout_hash,$(CTS_INPUTS),$(BACKEND_ENV))
+	$(call layout_hash,$(CTS_INPUTS),$(PNR) $(BACKEND_ENV))
 
 $(LAYOUT_DIR)/3_cts.odb: $(LAYOUT_DIR)/3_cts.sha256
 	@echo "layout: clock tree"
@@ -95,7 +95,7 @@ $(LAYOUT_DIR)/3_cts.odb: $(LAYOUT_DIR)/3_cts.sha256
 $(LAYOUT_DIR)/3_cts.def: $(LAYOUT_DIR)/3_cts.odb
 
 $(LAYOUT_DIR)/4_route.sha256: $(LAYOUT_DIR)/3_cts.odb FORCE
-	$(call layout_hash,$(ROUTE_INPUTS),$(BACKEND_ENV))
+	$(call layout_hash,$(ROUTE_INPUTS),$(PNR) $(BACKEND_ENV))
 
 $(LAYOUT_DIR)/4_route.odb: $(LAYOUT_DIR)/4_route.sha256
 	@echo "layout: routing"
@@ -106,7 +106,7 @@ $(LAYOUT_DIR)/4_route.odb: $(LAYOUT_DIR)/4_route.sha256
 $(LAYOUT_DIR)/4_route.def: $(LAYOUT_DIR)/4_route.odb
 
 $(LAYOUT_DIR)/5_final.sha256: $(LAYOUT_DIR)/4_route.odb FORCE
-	$(call layout_hash,$(FINAL_INPUTS),$(BACKEND_ENV))
+	$(call layout_hash,$(FINAL_INPUTS),$(PNR) $(BACKEND_ENV))
 
 $(LAYOUT_DIR)/5_final.odb: $(LAYOUT_DIR)/5_final.sha256
 	@echo "layout: final database, netlist and parasitics"
@@ -116,14 +116,15 @@ $(LAYOUT_DIR)/5_final.odb: $(LAYOUT_DIR)/5_final.sha256
 
 $(LAYOUT_DIR)/5_final.def $(LAYOUT_DIR)/5_final.v $(LAYOUT_DIR)/5_final.spef: $(LAYOUT_DIR)/5_final.odb
 
+GDS_COMMAND = python3 flow/gds.py --settings flow/config.tcl
+
 $(LAYOUT_DIR)/5_final_gds.sha256: $(LAYOUT_DIR)/5_final.odb FORCE
-	$(call layout_hash,$(GDS_INPUTS),gds)
+	$(call layout_hash,$(GDS_INPUTS),$(GDS_COMMAND))
 
 $(LAYOUT_DIR)/5_final.gds: $(LAYOUT_DIR)/5_final_gds.sha256
 	@echo "layout: GDS"
 	@rm -f $@
-	python3 flow/gds.py --settings flow/config.tcl --def $(LAYOUT_DIR)/5_final.def --out $@ \
-	  2>&1 | tee $(LAYOUT_DIR)/5_final_gds.log
+	$(GDS_COMMAND) --def $(LAYOUT_DIR)/5_final.def --out $@ 2>&1 | tee $(LAYOUT_DIR)/5_final_gds.log
 	@test -s $@
 
 # Measure the clock over every sink at three corners, on the routed parasitics.

@@ -34,6 +34,13 @@ model = ["models/fakeram7_256x32.sv"]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
 
+# Reserved fields of the stub and track words, and the byte offset of the
+# word-aligned APB address, are ignored by the specification.
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "stub_data[33]", "stub_data[34]", "stub_data[35]", "stub_data[36]", "stub_data[37]", "stub_data[38]", "stub_data[39]", "stub_data[40]", "stub_data[41]", "stub_data[42]", "stub_data[43]", "stub_data[44]", "stub_data[45]", "stub_data[46]", "stub_data[47]", "stub_data[48]", "stub_data[49]", "stub_data[50]", "stub_data[51]", "stub_data[52]", "stub_data[53]", "stub_data[54]", "stub_data[55]", "stub_data[56]", "stub_data[57]", "stub_data[58]", "stub_data[59]", "stub_data[60]", "stub_data[61]", "stub_data[62]", "track_data[58]", "track_data[59]", "track_data[60]", "track_data[61]", "track_data[62]", "track_data[122]", "track_data[123]", "track_data[124]", "track_data[125]", "track_data[126]"]
+reason = "reserved bits of the stub word (33 to 62) and of both track words (58 to 62), and apb_paddr[1:0] of word-aligned registers, are ignored as the interface specifies"
+
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "presetn"]
