@@ -19,7 +19,7 @@ foreach {layer strap} [list M5 $m5_strap M6 $m6_strap M8 $m8_strap M9 $m9_strap]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $m6_m8_cut_pitch
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $m6_m8_cut_pitch -max_rows 7
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
 # straps over the macros' M4 supply pins
@@ -31,7 +31,7 @@ add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 
 # Feed the macro straps straight from M8. Through the M6 straps alone a bank's pins dropped 27% in the estimate.
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch $m6_m8_cut_pitch
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch $m6_m8_cut_pitch -max_rows 7
 
 # build and check the grid
 pdngen
