@@ -255,7 +255,11 @@ class Layout:
 def check_utilization(check, settings, layout, core):
     area = 0.0
     for name, component in layout.components.items():
-        width, height = layout.macros[component["master"]]["size"]
+        macro = layout.macros[component["master"]]
+        # skip fill and decap, which a routed layout adds to every gap
+        if macro["class"] == "CORE SPACER" or macro["name"].startswith("DECAP"):
+            continue
+        width, height = macro["size"]
         area += width * height
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / layout.unit ** 2
     utilization = 100.0 * area / core_area

@@ -76,12 +76,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and the 16 chains are stitched by location after global placement"
 
-# Bump sites at a 50 um pitch for each rail, VDD and VSS in a checkerboard,
-# each moved onto the nearest M9 strap of its net. The points follow the
-# outline of 272.6 x 183.6 um and must be moved with it.
+# Bump sites at a 50 um pitch for each rail, VDD at (25 + 50i, 25 + 50j) um and
+# VSS at (50 + 50i, 50 + 50j) um, so the two rails interleave. Each bump is a
+# 16 um pad, fed here at three points along every M9 strap of its net that
+# the pad covers. The points follow the outline of 272.592 x 183.6 um and
+# must be moved with it.
 [power]
 workload = "test=workload,seed=1"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
-sources.VDD = [["M9", 28.96, 25.0], ["M9", 28.96, 75.0], ["M9", 28.96, 125.0], ["M9", 28.96, 175.0], ["M9", 72.16, 25.0], ["M9", 72.16, 75.0], ["M9", 72.16, 125.0], ["M9", 72.16, 175.0], ["M9", 126.16, 25.0], ["M9", 126.16, 75.0], ["M9", 126.16, 125.0], ["M9", 126.16, 175.0], ["M9", 180.16, 25.0], ["M9", 180.16, 75.0], ["M9", 180.16, 125.0], ["M9", 180.16, 175.0], ["M9", 223.36, 25.0], ["M9", 223.36, 75.0], ["M9", 223.36, 125.0], ["M9", 223.36, 175.0]]
-sources.VSS = [["M9", 47.36, 50.0], ["M9", 47.36, 100.0], ["M9", 47.36, 150.0], ["M9", 101.36, 50.0], ["M9", 101.36, 100.0], ["M9", 101.36, 150.0], ["M9", 155.36, 50.0], ["M9", 155.36, 100.0], ["M9", 155.36, 150.0], ["M9", 198.56, 50.0], ["M9", 198.56, 100.0], ["M9", 198.56, 150.0], ["M9", 252.56, 50.0], ["M9", 252.56, 100.0], ["M9", 252.56, 150.0]]
+sources.VDD = [["M9", 18.16, 19.0], ["M9", 18.16, 25.0], ["M9", 18.16, 31.0], ["M9", 28.96, 19.0], ["M9", 28.96, 25.0], ["M9", 28.96, 31.0], ["M9", 18.16, 69.0], ["M9", 18.16, 75.0], ["M9", 18.16, 81.0], ["M9", 28.96, 69.0], ["M9", 28.96, 75.0], ["M9", 28.96, 81.0], ["M9", 18.16, 119.0], ["M9", 18.16, 125.0], ["M9", 18.16, 131.0], ["M9", 28.96, 119.0], ["M9", 28.96, 125.0], ["M9", 28.96, 131.0], ["M9", 18.16, 169.0], ["M9", 18.16, 175.0], ["M9", 18.16, 181.0], ["M9", 28.96, 169.0], ["M9", 28.96, 175.0], ["M9", 28.96, 181.0], ["M9", 72.16, 19.0], ["M9", 72.16, 25.0], ["M9", 72.16, 31.0], ["M9", 82.96, 19.0], ["M9", 82.96, 25.0], ["M9", 82.96, 31.0], ["M9", 72.16, 69.0], ["M9", 72.16, 75.0], ["M9", 72.16, 81.0], ["M9", 82.96, 69.0], ["M9", 82.96, 75.0], ["M9", 82.96, 81.0], ["M9", 72.16, 119.0], ["M9", 72.16, 125.0], ["M9", 72.16, 131.0], ["M9", 82.96, 119.0], ["M9", 82.96, 125.0], ["M9", 82.96, 131.0], ["M9", 72.16, 169.0], ["M9", 72.16, 175.0], ["M9", 72.16, 181.0], ["M9", 82.96, 169.0], ["M9", 82.96, 175.0], ["M9", 82.96, 181.0], ["M9", 126.16, 19.0], ["M9", 126.16, 25.0], ["M9", 126.16, 31.0], ["M9", 126.16, 69.0], ["M9", 126.16, 75.0], ["M9", 126.16, 81.0], ["M9", 126.16, 119.0], ["M9", 126.16, 125.0], ["M9", 126.16, 131.0], ["M9", 126.16, 169.0], ["M9", 126.16, 175.0], ["M9", 126.16, 181.0], ["M9", 169.36, 19.0], ["M9", 169.36, 25.0], ["M9", 169.36, 31.0], ["M9", 180.16, 19.0], ["M9", 180.16, 25.0], ["M9", 180.16, 31.0], ["M9", 169.36, 69.0], ["M9", 169.36, 75.0], ["M9", 169.36, 81.0], ["M9", 180.16, 69.0], ["M9", 180.16, 75.0], ["M9", 180.16, 81.0], ["M9", 169.36, 119.0], ["M9", 169.36, 125.0], ["M9", 169.36, 131.0], ["M9", 180.16, 119.0], ["M9", 180.16, 125.0], ["M9", 180.16, 131.0], ["M9", 169.36, 169.0], ["M9", 169.36, 175.0], ["M9", 169.36, 181.0], ["M9", 180.16, 169.0], ["M9", 180.16, 175.0], ["M9", 180.16, 181.0], ["M9", 223.36, 19.0], ["M9", 223.36, 25.0], ["M9", 223.36, 31.0], ["M9", 223.36, 69.0], ["M9", 223.36, 75.0], ["M9", 223.36, 81.0], ["M9", 223.36, 119.0], ["M9", 223.36, 125.0], ["M9", 223.36, 131.0], ["M9", 223.36, 169.0], ["M9", 223.36, 175.0], ["M9", 223.36, 181.0]]
+sources.VSS = [["M9", 47.36, 44.0], ["M9", 47.36, 50.0], ["M9", 47.36, 56.0], ["M9", 47.36, 94.0], ["M9", 47.36, 100.0], ["M9", 47.36, 106.0], ["M9", 47.36, 144.0], ["M9", 47.36, 150.0], ["M9", 47.36, 156.0], ["M9", 101.36, 44.0], ["M9", 101.36, 50.0], ["M9", 101.36, 56.0], ["M9", 101.36, 94.0], ["M9", 101.36, 100.0], ["M9", 101.36, 106.0], ["M9", 101.36, 144.0], ["M9", 101.36, 150.0], ["M9", 101.36, 156.0], ["M9", 144.56, 44.0], ["M9", 144.56, 50.0], ["M9", 144.56, 56.0], ["M9", 155.36, 44.0], ["M9", 155.36, 50.0], ["M9", 155.36, 56.0], ["M9", 144.56, 94.0], ["M9", 144.56, 100.0], ["M9", 144.56, 106.0], ["M9", 155.36, 94.0], ["M9", 155.36, 100.0], ["M9", 155.36, 106.0], ["M9", 144.56, 144.0], ["M9", 144.56, 150.0], ["M9", 144.56, 156.0], ["M9", 155.36, 144.0], ["M9", 155.36, 150.0], ["M9", 155.36, 156.0], ["M9", 198.56, 44.0], ["M9", 198.56, 50.0], ["M9", 198.56, 56.0], ["M9", 198.56, 94.0], ["M9", 198.56, 100.0], ["M9", 198.56, 106.0], ["M9", 198.56, 144.0], ["M9", 198.56, 150.0], ["M9", 198.56, 156.0], ["M9", 252.56, 44.0], ["M9", 252.56, 50.0], ["M9", 252.56, 56.0], ["M9", 252.56, 94.0], ["M9", 252.56, 100.0], ["M9", 252.56, 106.0], ["M9", 252.56, 144.0], ["M9", 252.56, 150.0], ["M9", 252.56, 156.0]]

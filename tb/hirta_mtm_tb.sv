@@ -530,7 +530,8 @@ module hirta_mtm_tb;
 
     if (cand_valid === 1'b1) begin
       if (monitor_done()) begin
-        if (cand_ready) fail($sformatf("unexpected candidate word: %s", describe({cand_last, cand_data})));
+        // Judge no word before reset has acted, since a netlist starts from a random state.
+        if (cand_ready && checking) fail($sformatf("unexpected candidate word: %s", describe({cand_last, cand_data})));
       end else begin
         if (monitor_word == 0 && first_valid_event != monitor_events) begin
           first_valid_event = monitor_events;
