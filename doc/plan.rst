@@ -605,9 +605,17 @@ The outline is a rectangle of about 1.5:1 in which cells, taps and macros fill
 utilization starts low. The macros take 8 x 351.1 um2 (tables, 8.36 x 42.0 um)
 plus 8 x 280.9 um2 (banks, 8.36 x 33.6 um), which is 5,056 um2. A planning
 outline of about 210 x 140 um, taken as the core, leaves room for about
-8,800 um2 of cells and taps at 47%. The outline is set at RTL freeze from the
-area of the first synthesis, and the measured utilization is recorded with each
-run.
+8,800 um2 of cells and taps at 47%. The design synthesizes to 14,009 um2 of
+cells, 16,060 um2 with scan flops, so the outline was derived from that area
+instead (see the floorplan record in runs/) and fixed at RTL freeze:
+
+==============================  ==========================================
+Item                            Value
+==============================  ==========================================
+die                             272.592 x 183.600 um
+core                            268.272 x 179.280 um, 2.16 um inside the die
+utilization, final layout       47.8%
+==============================  ==========================================
 
 Data flows from west to east. The regions are given for the planning outline,
 and the scripts derive them from the outline and place every macro by query

@@ -64,3 +64,21 @@ sign-off. Area is the design area that the tool reports (synthesis: standard cel
      - 0 (router)
      - 22,990
      - :doc:`2026-12-23_first_pass_route`
+   * - signoff-1
+     - whole sign-off
+     - +65.9 (sign-off)
+     - 0
+     - +7.3 (sign-off)
+     - 0
+     - 272 (deck)
+     - 22,809
+     - :doc:`2026-12-23_first_signoff`
+   * - signoff-2
+     - sign-off subset
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (deck)
+     - n/a
+     - :doc:`2026-12-23_first_signoff`
