@@ -52,3 +52,18 @@ adds the specification's 2 mW per SRAM on top. The worst VDD point lies at
 bank 2's pins. The specification assumes 2 mW per SRAM in all, so the
 figure is pessimistic by about 74 mW, but no run has been made with a macro
 view that carries only the specification's power. The item stays open.
+
+own-1 is ``make signoff-own`` on the layout of signoff-2. Every own check
+passed:
+
+====================================  =========================================
+Check                                 Result
+====================================  =========================================
+scan shift, final netlist             16 chains, every bit right
+four-state reset simulation           no unknown control output after reset
+insertion and skew, 28,077 sinks      slow 223.3 to 257.8 ps, skew 34.5 ps;
+                                      typical 30.8 ps; fast 29.3 ps
+SLVT share                            3.68% of 115,021 logic cells
+endpoints within 40 ps at SS          0 (clk worst slack +60.3 ps)
+floorplan check, final DEF            7 of 7, utilization 47.8%
+====================================  =========================================

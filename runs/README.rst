@@ -82,3 +82,12 @@ sign-off. Area is the design area that the tool reports (synthesis: standard cel
      - 0 (deck)
      - n/a
      - :doc:`2026-12-23_first_signoff`
+   * - own-1
+     - own checks
+     - +60.3
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`2026-12-23_first_signoff`
