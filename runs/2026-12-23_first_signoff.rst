@@ -29,7 +29,9 @@ Failed:
 - ir: 5.07% on VDD and 6.29% on VSS, against 3%, with one feed point a bump.
 - drc: M6.W.2 (220 markers) and V7.M7.EN.1 (52) at the grid's M5 to M8 via
   stacks, in the 107 of 532 windows that the deck ran on.
-- record: no ``runs/signoff.csv`` yet.
+- record: no ``runs/signoff.csv`` yet. A run of placement, routing, slack
+  and power with ``--record`` on the signoff-2 layout wrote it (setup
+  +65.3 ps, hold +6.1 ps, power 156.5 mW).
 
 signoff-2 ran power, ir, drc, structure and gatesim on a layout rebuilt with
 the grid's M5 to M8 via arrays limited to seven rows, and with each bump
