@@ -2,7 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# ceiling: twice the planned 50,000 cells after scan
+# planned size, after scan: the first synthesis gave 97,346 cells with eight
+# match engines, the fewest that meet the latency, against the estimate of 50,000
 cells = 100000
 
 [limits]
@@ -72,8 +73,11 @@ name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
+# The SRAM models carry their own clock-pin energy (1.345 pJ an edge), which at
+# a full clock rate is 3.0 mW a table and 5.9 mW a bank, above the 2 mW per
+# macro that the IR limit assumes, so nothing is added to them.
 [power]
-macro_mw = { fakeram7_256x32 = 2.0, fakeregfile_128x64 = 2.0 }
+macro_mw = { fakeram7_256x32 = 0.0, fakeregfile_128x64 = 0.0 }
 
 # sustained workload: event interval and latency
 [[goal]]
@@ -83,3 +87,8 @@ max = 20.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 36.0
+
+# outline fixed at RTL freeze: 272.592 x 183.600 um at 47% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 50048.0
