@@ -27,3 +27,4 @@ SIM_BENCH = $(SIM) -f $(2) --top $(1) --seed 1
 
 # skew bound of the clock tree builder
 PNR_CTS_SKEW_OPTION = -max_skew
+EQUIV_NETLISTS_TEMPLATE = tools/equiv_netlists.yaml.in
