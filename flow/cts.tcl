@@ -70,8 +70,27 @@ if {$::env(CTS_SKEW_OPTION) ne ""} {
 clock_tree_synthesis {*}$cts_options
 report_cts -out_file $out_dir/reports/3_cts_tree.rpt
 
-# Hang each SRAM clock pin on the register tree: a copy of the nearest leaf buffer, fed from that leaf's own input,
-# drives the pin alone. One pin loads as much as 40 flops, so it gets no share of an existing leaf.
+# Step up the tree from a net by the given number of buffer levels.
+proc sram_tap {net levels} {
+  for {set level 1} {$level < $levels} {incr level} {
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
+
+# Hang each SRAM clock pin on the register tree: a copy of the nearest leaf buffer drives the pin alone, since one
+# pin loads as much as 40 flops. The copy is fed one level above that leaf. Fed from the leaf's own input it clocked
+# the SRAM 23 ps after the flops that launch its inputs, on top of the SRAM's 50 ps hold time.
+set sram_tap_levels 2
 set sram_index 0
 foreach item $sram_clocks {
   lassign $item iterm root
@@ -115,7 +134,7 @@ foreach item $sram_clocks {
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block "clknet_sram_$sram_index"]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm A] connect [sram_tap [[$nearest findITerm A] getNet] $sram_tap_levels]
   [$buffer findITerm Y] connect $net
   $iterm connect $net
   puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] beside [$nearest getName],\
@@ -151,12 +170,20 @@ report_worst_slack -min
 report_tns -max
 report_tns -min
 
+# Order each scan chain by clock arrival, now that the tree is built, so that shift paths need no hold buffers.
+source $flow_dir/scan_common.tcl
+source $flow_dir/scan_order.tcl
+order_scan_chains $block $out_dir/scan_chains.txt 8.0 $out_dir/scan_chains_ordered.txt
+estimate_parasitics -placement
+
 # Repair setup with the 40 ps margin, the step toward 1.15 GHz.
 repair_timing -setup -setup_margin $setup_margin
 
 # Repair hold in both modes and at both corners with a small margin. The fast corner binds, and the SRAM inputs
 # need 50 ps there.
 set hold_margin 10.0
+source $flow_dir/hold_classes.tcl
+write_hold_classes $out_dir/reports/3_cts_hold_classes_before.rpt $hold_margin $scenes $sync_patterns
 repair_timing -hold -hold_margin $hold_margin
 
 # legalize

@@ -12,6 +12,7 @@ foreach lib $slow_libs {
 read_db $out_dir/1_floorplan.odb
 
 # swap in the scan flops
+source $flow_dir/scan_common.tcl
 source $flow_dir/scan_swap.tcl
 
 # Read the constraints only now. The swap makes new instances, and exceptions read before it would name the old ones.

@@ -59,6 +59,8 @@ report_tns -min
 # Repair what the global routes cost, with the margins of the clock tree stage.
 set hold_margin 10.0
 repair_timing -setup -setup_margin $setup_margin
+source $flow_dir/hold_classes.tcl
+write_hold_classes $out_dir/reports/4_route_hold_classes_before.rpt $hold_margin $scenes $sync_patterns
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

@@ -61,23 +61,6 @@ proc clock_source {net} {
   return $source
 }
 
-proc set_scan_property {inst name value} {
-  set property [odb::dbStringProperty_find $inst $name]
-  if {$property eq "NULL"} {
-    odb::dbStringProperty_create $inst $name $value
-  } else {
-    $property setValue $value
-  }
-}
-
-proc scan_property {inst name} {
-  set property [odb::dbStringProperty_find $inst $name]
-  if {$property eq "NULL"} {
-    return ""
-  }
-  return [$property getValue]
-}
-
 set block [ord::get_db_block]
 set db [ord::get_db]
 
