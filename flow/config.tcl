@@ -59,19 +59,22 @@ set centre_pins {clk pclk rst_n presetn}
 set horizontal_pin_layer M4
 set vertical_pin_layer M5
 
-# power grid (width, spacing, pitch, offset)
+# Power grid (width, spacing, pitch, offset). M5 straps at half the M6 pitch halve the run along the 18 nm rails.
+# The macro straps are 0.312 um wide, since the banks' pins dropped most through 0.12 um ones.
 set rail_width 0.018
-set m5_strap {0.12 0.072 10.8 0.3}
+set m5_strap {0.12 0.072 5.4 0.3}
 set m6_strap {0.288 0.096 10.8 0.513}
 set m8_strap {1.6 1.6 10.8 2.0}
 set m9_strap {1.6 1.6 10.8 2.0}
-set macro_m5_strap {0.12 0.072 2.16 1.0}
+set macro_m5_strap {0.312 0.072 2.16 1.0}
 
 # Vias through V6 stand 34 nm apart by default and the rules want 45, and V8 arrays need the wider pitch too.
 set m6_m8_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
+# outline fixed at RTL freeze, die width and height in um
+set frozen_outline {272.592 183.600}
 set bump_pitch 50.0
 set bump_size 16.0
 

@@ -9,7 +9,7 @@ LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SD
 
 FLOORPLAN_INPUTS = $(LAYOUT_NETLIST) flow/config.tcl flow/floorplan.tcl flow/pdn.tcl flow/macro_place.py \
   flow/flow_settings.py
-PLACE_INPUTS = $(LAYOUT_DIR)/1_floorplan.def $(LAYOUT_SDC) flow/config.tcl flow/place.tcl flow/scan_swap.tcl \
+PLACE_INPUTS = $(LAYOUT_DIR)/1_floorplan.def $(LAYOUT_SDC) flow/config.tcl flow/place.tcl flow/scan_swap.tcl flow/scan_common.tcl \
   flow/scan_stitch.tcl
 
 .PHONY: floorplan place picture check-floorplan FORCE
@@ -70,8 +70,8 @@ BACKEND_ENV = $(LAYOUT_ENV) LAYOUT_SHIFT_SDC=$(LAYOUT_SHIFT_SDC) LAYOUT_THREADS=
   CTS_SKEW_OPTION=$(PNR_CTS_SKEW_OPTION)
 ROUTED_PICTURE := doc/images/$(TOP)_routed.png
 
-CTS_INPUTS = $(LAYOUT_DIR)/2_place.def $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) flow/config.tcl flow/cts.tcl
-ROUTE_INPUTS = $(LAYOUT_DIR)/3_cts.def $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) flow/config.tcl flow/route.tcl
+CTS_INPUTS = $(LAYOUT_DIR)/2_place.def $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) flow/config.tcl flow/cts.tcl flow/scan_common.tcl flow/scan_order.tcl flow/hold_classes.tcl
+ROUTE_INPUTS = $(LAYOUT_DIR)/3_cts.def $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) flow/config.tcl flow/route.tcl flow/hold_classes.tcl
 FINAL_INPUTS = $(LAYOUT_DIR)/4_route.def $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) flow/config.tcl flow/finish.tcl
 GDS_INPUTS = $(LAYOUT_DIR)/5_final.def flow/config.tcl flow/gds.py
 
@@ -131,9 +131,10 @@ $(LAYOUT_DIR)/5_final.gds: $(LAYOUT_DIR)/5_final_gds.sha256
 CLOCK_DB ?= $(LAYOUT_DIR)/5_final.odb
 CLOCK_SPEF ?= $(LAYOUT_DIR)/5_final.spef
 CLOCK_LIMITS ?=
+CLOCK_REPORT_FILE ?= $(LAYOUT_DIR)/reports/clock_report.txt
 
 clock-report: $(CLOCK_DB)
-	CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_REPORT=$(LAYOUT_DIR)/reports/clock_report.txt \
+	CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_REPORT=$(CLOCK_REPORT_FILE) \
 	  $(CLOCK_LIMITS) $(BACKEND_ENV) $(PNR) scripts/clock_report.tcl
 
 SLVT_SOURCE ?= $(LAYOUT_DIR)/5_final.def

@@ -387,6 +387,11 @@ def main():
         log = []
         width, height, grid_x, grid_y = outline(settings, facts, log)
         margin = settings.number("core_margin")
+        frozen = settings.numbers("frozen_outline")
+        die = (round(width + 2 * margin, 3), round(height + 2 * margin, 3))
+        if any(abs(got - want) > 0.0005 for got, want in zip(die, frozen)):
+            raise PlanError("the outline %.3f x %.3f differs from the frozen %.3f x %.3f"
+                            % (die[0], die[1], frozen[0], frozen[1]))
         if dbu(margin) % dbu(grid_y) or dbu(margin) % dbu(grid_x):
             raise PlanError("core margin %.3f is off the %.3f x %.3f grid" % (margin, grid_x, grid_y))
         places = place_macros(settings, facts, width, height, grid_x, grid_y, margin)

@@ -1,7 +1,7 @@
 # Sign-off of the base database
 
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
-OWN_CHECKS := scan-shift-final reset-x clock-report slvt-share setup-headroom check-floorplan-final
+OWN_CHECKS := scan-shift-final reset-x clock-report slvt-share setup-headroom check-floorplan-final ir-check
 
 .PHONY: signoff signoff-tool signoff-own $(addprefix own-,$(OWN_CHECKS))
 
@@ -44,5 +44,33 @@ own-slvt-share:
 own-setup-headroom:
 	$(MAKE) --no-print-directory setup-headroom
 
+own-ir-check:
+	$(MAKE) --no-print-directory ir-check
+
 own-check-floorplan-final:
 	python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/5_final.def --settings flow/config.tcl
+
+# Feed points of the supply nets, from the bump plan and the grid settings
+.PHONY: bump-plan bump-plan-check
+bump-plan:
+	python3 scripts/bump_plan.py --toml signoff/$(TOP)_sources.toml
+
+bump-plan-check:
+	python3 scripts/bump_plan.py --toml signoff/$(TOP)_sources.toml --check
+
+# Static drop of each rail from the bump plan, at the typical corner, with the power that the timer propagates from
+# a toggle rate at the inputs. It stands in for the sign-off command's drop check, which refuses the limits' macro
+# power of zero.
+IR_DB ?= $(LAYOUT_DIR)/5_final.odb
+IR_SPEF ?= $(LAYOUT_DIR)/5_final.spef
+IR_OUT ?= $(LAYOUT_DIR)/ir
+IR_INPUT_ACTIVITY := 0.1
+
+.PHONY: ir-check
+ir-check: $(IR_DB)
+	python3 scripts/bump_plan.py --toml signoff/$(TOP)_sources.toml --check --vsrc $(IR_OUT)/sources
+	IR_DB=$(IR_DB) IR_SPEF=$(IR_SPEF) IR_OUT=$(IR_OUT) IR_SOURCES=$(IR_OUT)/sources \
+	  IR_INPUT_ACTIVITY=$(IR_INPUT_ACTIVITY) LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_THREADS=$(BACKEND_THREADS) \
+	  $(PNR) $(PNR_LOG) $(IR_OUT)/ir_check.log scripts/ir_check.tcl > /dev/null
+	@grep -E '^(Total|Macro)' $(IR_OUT)/power.rpt
+	python3 scripts/ir_judge.py $(IR_OUT)

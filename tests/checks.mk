@@ -18,3 +18,16 @@ scan-shift:
 reset-x:
 	$(PYTHON) tests/reset/reset_x.py --out $(RESET_BUILD) --simulator '$(SIM)' \
 	  $(if $(RESET_NETLIST),--netlist $(RESET_NETLIST))
+
+# Judge the drop maps of the good case and of bad ones, which must fail.
+.PHONY: ir-judge-selftest
+ir-judge-selftest:
+	@wrong=0; \
+	for case in good over unparsed missing; do \
+	  if $(PYTHON) scripts/ir_judge.py tests/cases/ir/$$case > $(BUILD)/ir_judge_$$case.log 2>&1; then got=pass; \
+	  else got=fail; fi; \
+	  want=fail; [ $$case = good ] && want=pass; \
+	  echo "ir-judge: $$case $$got, expected $$want"; \
+	  [ $$got = $$want ] || wrong=$$((wrong + 1)); \
+	done; \
+	test $$wrong -eq 0

@@ -23,7 +23,7 @@ cases:
 cases-check:
 	rm -rf $(BENCH_BUILD)/cases
 	$(PYTHON) tests/gen_cases.py --out $(BENCH_BUILD)/cases
-	diff -r tests/cases $(BENCH_BUILD)/cases
+	diff -r -x eco -x ir tests/cases $(BENCH_BUILD)/cases
 	@echo "cases match their generator"
 
 $(BENCH_BUILD)/runs.txt: $(BENCH_DESIGN)
