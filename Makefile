@@ -9,11 +9,14 @@ BUILD := build
 include tools/tools.mk
 include flow/synth.mk
 include flow/layout.mk
+include flow/views.mk
+include eco/eco.mk
 include flow/ci.mk
 include flow/signoff.mk
 include tests/tests.mk
 include tests/unit/unit.mk
 include tests/checks.mk
+include tests/eco/eco_checks.mk
 include model/model.mk
 
 .PHONY: help

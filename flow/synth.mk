@@ -103,3 +103,25 @@ synth-unit:
 	  sdc= sdc_dir=$(SDC_DIR) period=909 threads=$(THREADS) \
 	  "libs=$(SLOW_LIBS) $(MACRO_LIBS)" \
 	  "files=$(wildcard $(RTL_FILES))" "dont_use=$(DONT_USE_CELLS)" 2>&1 | tee $(UNIT_DIR)/synth.log
+
+# Equivalence of two netlists of the layout, such as the frozen base and its ECO. Scan stays in both, so shift
+# paths are compared too.
+EQUIV_GOLDEN ?=
+EQUIV_REVISED ?=
+
+.PHONY: equiv-netlists
+equiv-netlists:
+	@echo "equiv: $(EQUIV_REVISED) against $(EQUIV_GOLDEN)"
+	@test -s $(EQUIV_GOLDEN) && test -s $(EQUIV_REVISED)
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	cp $(EQUIV_GOLDEN) $(EQUIV_DIR)/in/golden.v
+	cp $(EQUIV_REVISED) $(EQUIV_DIR)/in/revised.v
+	sed -e "s|@TOP@|$(TOP)|" \
+	    -e "s|@LIBS@|$(EQUIV_LIB_LIST)|" \
+	    -e "s|@CLOCKS@|$(EQUIV_CLOCKS)|" \
+	    -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" \
+	    -e "s|@THREADS@|$(THREADS)|" \
+	    $(EQUIV_NETLISTS_TEMPLATE) > $(EQUIV_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV) job.yaml 2>&1 | tail -n 2
+	@echo "equiv: $(EQUIV_NAME) equals $(EQUIV_GOLDEN)"
