@@ -173,7 +173,7 @@ report_tns -min
 # Order each scan chain by clock arrival, now that the tree is built, so that shift paths need no hold buffers.
 source $flow_dir/scan_common.tcl
 source $flow_dir/scan_order.tcl
-order_scan_chains $block $out_dir/scan_chains.txt 8.0 $out_dir/scan_chains_ordered.txt
+order_scan_chains $block $out_dir/scan_chains.txt $out_dir/scan_chains_ordered.txt
 estimate_parasitics -placement
 
 # Repair setup with the 40 ps margin, the step toward 1.15 GHz.

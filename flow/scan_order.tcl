@@ -68,58 +68,76 @@ proc clock_arrival {inst} {
   get_property [get_pins "[$inst getName]/CLK"] arrival_min_rise
 }
 
-proc distance {first second} {
-  lassign [$first getLocation] x1 y1
-  lassign [$second getLocation] x2 y2
-  expr {abs($x1 - $x2) + abs($y1 - $y2)}
+# Order flops in the order of the clock tree, depth first, with the later branch first at every fork. Each flop's
+# clock then arrives no later than the one before it, and the hop between two leaves shares the tree down to their
+# fork, so that the derates see little of the clock path. Flops of one leaf follow in falling arrival.
+proc order_chain {flops} {
+  set keyed {}
+  foreach inst $flops {
+    lappend keyed [list [concat [tree_key [[$inst findITerm CLK] getNet]] [list [expr {-[clock_arrival $inst]}]]] $inst]
+  }
+  set ordered {}
+  foreach item [lsort -command compare_keys $keyed] {
+    lappend ordered [lindex $item 1]
+  }
+  return $ordered
 }
 
-# Order flops so that the clock arrives no later at each flop than at the one before it, which leaves the shift path
-# from each flop to the next without a hold problem. Flops of one leaf stay together. Among leaves whose mean arrival
-# lies within the window of the latest one left, the nearest is taken next to keep the wires short.
-proc order_chain {flops window} {
-  set leaves [dict create]
-  foreach inst $flops {
-    set leaf [[[$inst findITerm CLK] getNet] getName]
-    dict lappend leaves $leaf [list [clock_arrival $inst] $inst]
+# Key of a clock net: the falling arrivals of the drivers from the root down to the net, each with its name.
+proc tree_key {net} {
+  global tree_keys
+  set name [$net getName]
+  if {[info exists tree_keys($name)]} {
+    return $tree_keys($name)
   }
-  set groups {}
-  dict for {leaf members} $leaves {
-    set members [lsort -real -decreasing -index 0 $members]
-    set sum 0.0
-    foreach member $members {
-      set sum [expr {$sum + [lindex $member 0]}]
+  set key {}
+  set driver ""
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      set driver $pin
     }
-    lappend groups [list [expr {$sum / [llength $members]}] [lmap member $members {lindex $member 1}]]
   }
-  set groups [lsort -real -decreasing -index 0 $groups]
-
-  set ordered {}
-  set last ""
-  while {[llength $groups] > 0} {
-    set latest [lindex $groups 0 0]
-    set pick 0
-    if {$last ne ""} {
-      set best ""
-      for {set index 0} {$index < [llength $groups]} {incr index} {
-        lassign [lindex $groups $index] arrival members
-        if {$arrival < $latest - $window} {
-          break
-        }
-        set gap [distance $last [lindex $members 0]]
-        if {$best eq "" || $gap < $best} {
-          set best $gap
-          set pick $index
-        }
+  if {$driver ne ""} {
+    set inst [$driver getInst]
+    set input ""
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL" && [[$pin getNet] getSigType] eq "CLOCK"} {
+        set input [$pin getNet]
       }
     }
-    set members [lindex $groups $pick 1]
-    lappend ordered {*}$members
-    set last [lindex $members end]
-    set groups [lreplace $groups $pick $pick]
+    if {$input ne ""} {
+      set key [tree_key $input]
+    }
+    set arrival [get_property [get_pins "[$inst getName]/[[$driver getMTerm] getName]"] arrival_min_rise]
+    lappend key [list [expr {-$arrival}] [$inst getName]]
   }
+  set tree_keys($name) $key
+  return $key
+}
 
-  return $ordered
+proc compare_keys {first second} {
+  set a [lindex $first 0]
+  set b [lindex $second 0]
+  foreach x $a y $b {
+    if {$x eq ""} {
+      return -1
+    }
+    if {$y eq ""} {
+      return 1
+    }
+    if {[llength $x] == 2 && [llength $y] == 2} {
+      if {[lindex $x 0] != [lindex $y 0]} {
+        return [expr {[lindex $x 0] < [lindex $y 0] ? -1 : 1}]
+      }
+      set order [string compare [lindex $x 1] [lindex $y 1]]
+      if {$order != 0} {
+        return $order
+      }
+    } elseif {$x != $y} {
+      return [expr {$x < $y ? -1 : 1}]
+    }
+  }
+  return 0
 }
 
 # Stitch the chain again in the new order. The first and last flops keep their places, so the ports' paths stay.
@@ -146,7 +164,7 @@ proc late_hops {flops margin} {
   return $count
 }
 
-proc order_scan_chains {block stitch_file window report_file} {
+proc order_scan_chains {block stitch_file report_file} {
   set handle [open $stitch_file]
   set stitched [split [string trim [read $handle]] "\n"]
   close $handle
@@ -164,7 +182,7 @@ proc order_scan_chains {block stitch_file window report_file} {
     }
     incr before [late_hops $flops 5.0]
     # Keep the first and last flops, which lie near the chain's ports and may end a chain.
-    set ordered [concat [lrange $flops 0 0] [order_chain [lrange $flops 1 end-1] $window] [lrange $flops end end]]
+    set ordered [concat [lrange $flops 0 0] [order_chain [lrange $flops 1 end-1]] [lrange $flops end end]]
     if {[llength $ordered] != [llength $flops]} {
       error "chain $number lost flops in the new order"
     }

@@ -1,16 +1,19 @@
-# Sign-off of the base database
+# Sign-off of both revisions
 
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
 OWN_CHECKS := scan-shift-final reset-x clock-report slvt-share setup-headroom check-floorplan-final ir-check
 
 .PHONY: signoff signoff-tool signoff-own $(addprefix own-,$(OWN_CHECKS))
 
-# Rebuild to GDS, then run the sign-off command and every own check, even
-# after a failure, so that one run lists all misses.
-signoff: final
+# Rebuild both revisions to GDS, then run the sign-off command and every own
+# check on each and build the views, even after a failure, so that one run
+# lists all misses.
+signoff: final eco
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-tool || status=1; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	$(MAKE) --no-print-directory views views-check || status=1; \
 	exit $$status
 
 signoff-tool:
@@ -30,7 +33,8 @@ signoff-own:
 	test $$failed -eq 0
 
 own-scan-shift-final:
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(LAYOUT_DIR)/5_final.v
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(LAYOUT_DIR)/5_final.v \
+	  SCAN_CHAINS=$(LAYOUT_DIR)/scan_chains_ordered.txt
 
 own-reset-x:
 	$(MAKE) --no-print-directory reset-x
