@@ -32,7 +32,7 @@ SYNTH_WORDS = top=$(TOP) netlist=$(SYNTH_NETLIST) stages=$(SYNTH_STAGES) \
   sdc=$(SDC_FUNC) sdc_dir=$(SDC_DIR) threads=$(THREADS) \
   "libs=$(SLOW_LIBS) $(MACRO_LIBS)" "files=$(RTL_FILES)" "dont_use=$(DONT_USE_CELLS)"
 
-SYNTH_INPUTS := $(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) tools/tools.mk flow/synth.mk
+SYNTH_INPUTS := $(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT)
 
 .PHONY: synth equiv FORCE
 FORCE:
