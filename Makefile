@@ -17,6 +17,7 @@ include tests/tests.mk
 include tests/unit/unit.mk
 include tests/checks.mk
 include tests/eco/eco_checks.mk
+include tests/mutants/mutants.mk
 include model/model.mk
 
 .PHONY: help
