@@ -91,4 +91,5 @@ signoff-eco-own:
 	test $$failed -eq 0
 
 eco-ir: $(ECO_DIR)/6_eco.odb
-	$(MAKE) --no-print-directory ir-check IR_DB=$(ECO_DIR)/6_eco.odb IR_SPEF=$(ECO_DIR)/6_eco.spef IR_OUT=$(ECO_DIR)/ir
+	$(MAKE) --no-print-directory ir-check IR_DB=$(ECO_DIR)/6_eco.odb IR_SPEF=$(ECO_DIR)/6_eco.spef IR_OUT=$(ECO_DIR)/ir \
+	  IR_PERIOD_PS=$(ECO_PERIOD_PS)

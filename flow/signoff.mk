@@ -69,12 +69,13 @@ IR_DB ?= $(LAYOUT_DIR)/5_final.odb
 IR_SPEF ?= $(LAYOUT_DIR)/5_final.spef
 IR_OUT ?= $(LAYOUT_DIR)/ir
 IR_INPUT_ACTIVITY := 0.1
+IR_PERIOD_PS ?= 909.0
 
 .PHONY: ir-check
 ir-check: $(IR_DB)
 	python3 scripts/bump_plan.py --toml signoff/$(TOP)_sources.toml --check --vsrc $(IR_OUT)/sources
 	IR_DB=$(IR_DB) IR_SPEF=$(IR_SPEF) IR_OUT=$(IR_OUT) IR_SOURCES=$(IR_OUT)/sources \
-	  IR_INPUT_ACTIVITY=$(IR_INPUT_ACTIVITY) LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_THREADS=$(BACKEND_THREADS) \
+	  IR_INPUT_ACTIVITY=$(IR_INPUT_ACTIVITY) IR_PERIOD_PS=$(IR_PERIOD_PS) LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_THREADS=$(BACKEND_THREADS) \
 	  $(PNR) $(PNR_LOG) $(IR_OUT)/ir_check.log scripts/ir_check.tcl > /dev/null
 	@grep -E '^(Total|Macro)' $(IR_OUT)/power.rpt
 	python3 scripts/ir_judge.py $(IR_OUT)

@@ -11,6 +11,7 @@ foreach lib $slow_libs {
 }
 read_db $::env(IR_DB)
 set ::clock_tree_built 1
+set clk_period_ps $::env(IR_PERIOD_PS)
 read_sdc $::env(LAYOUT_SDC)
 if {$::env(IR_SPEF) ne ""} {
   read_spef $::env(IR_SPEF)
