@@ -6,6 +6,38 @@ It sits between the track-finder link (west), the stub source (south) and the
 sorter (east), and it is controlled over APB from the north. These notes cover
 what you need to place it at the top, bring it up and run it.
 
+Revisions
+---------
+
+Two databases are delivered. First silicon uses the base, and the ECO revision
+is for the next stepping of the track-finder link.
+
+==========  ===================  ==========================  ==========================
+Revision    ``clk``              Database                    Made by
+==========  ===================  ==========================  ==========================
+base        1.10 GHz (909 ps)    ``build/layout/5_final.*``  ``make final`` at commit
+                                                             4c9967c
+ECO         1.15 GHz (869.6 ps)  ``build/eco/6_eco.*``       ``make eco`` on the base
+==========  ===================  ==========================  ==========================
+
+Round 0 of the ECO (``make eco-round0``) timed the base at 869.6 ps with its
+extracted parasitics and found nothing to repair, so no round edits the base.
+The ECO database is the base written again, and its database, DEF, netlist,
+SPEF and GDS are byte for byte those of the base. Both revisions therefore have
+the same placement, wiring, clock tree and pins, and differ only in the period
+that their constraints and views carry.
+
+===========================  =========  ========  ===============================
+Database and period          Setup      Hold      Run
+===========================  =========  ========  ===============================
+base at 909 ps               +67.1 ps   +8.58 ps  final stage of ``make final``
+base at 869.6 ps             +31.9 ps   +8.6 ps   ``make eco-round0``
+===========================  =========  ========  ===============================
+
+Setup is the worst slack of the functional mode at the slow corner, and hold the
+worst over both modes at the slow and fast corners. Both runs use the extracted
+parasitics, the 5% derates and the driving cell of the constraints.
+
 Clocks
 ------
 
@@ -15,12 +47,55 @@ link and the sorter. It runs at 1.10 GHz with the base database and at
 bus and has no phase relation to ``clk``. Both arrive on the north edge near
 the middle.
 
-The insertion delay of ``clk`` inside the block is at most 350 ps at every
-corner, with at most 80 ps of skew, including the SRAM clock pins. The
-measured insertion delay of each corner is recorded with the sign-off run of
-each database. You must balance it against the track-finder link and the
-sorter, because every ``clk`` port budget counts from the mean clock arrival at
-the block's port registers. ``pclk`` needs no balancing.
+The specification allows at most 350 ps of insertion delay and 80 ps of skew
+for ``clk`` at every corner, the SRAM clock pins included. You must balance the
+insertion delay against the track-finder link and the sorter, because every
+``clk`` port budget counts from the mean clock arrival at the block's
+registers. ``pclk`` needs no balancing.
+
+The clock tree is frozen, so both revisions have the same insertion delay. The
+table gives it from two sources for the rising edge of ``clk``. The Liberty
+columns are the clock-tree arcs of the timing views at an input transition of
+0 ps, which a top-level timer adds to the block's arcs. The other columns are
+``make clock-report`` on the layout of commit 4c9967c. It walks all 28,077
+sinks (15,881 flops on the tree, 12,172 flops behind 49 clock gates and the 24
+SRAM clock pins) and takes the mean of each sink's early and late arrival.
+
+=======  ====================  ======================  ==================
+Corner   Liberty views,        ``make clock-report``,  ``make clock-report``,
+         min / max             earliest / latest       skew
+=======  ====================  ======================  ==================
+slow     184.3 / 246.2 ps      200.9 / 254.5 ps        53.6 ps
+typical  144.6 / 191.8 ps      155.9 / 196.6 ps        40.7 ps
+fast     123.9 / 166.6 ps      132.2 / 169.5 ps        37.3 ps
+=======  ====================  ======================  ==================
+
+The two sources differ by 3 to 17 ps, mostly because the clock report reads the
+functional constraints, whose ``BUFx2_ASAP7_75t_R`` driving cell on ``clk``
+adds delay at the port. The views are written without it. With the views' copy
+of the constraints (``LAYOUT_SDC=build/views/sdc/hirta_mtm_func_undriven.sdc``)
+the same report gives 187.0 to 240.5 ps at the slow corner, 146.7 to 187.3 ps
+at the typical corner and 125.7 to 163.0 ps at the fast corner. The rest, up to
+6 ps, comes from the derates. The report takes the mean of the early and late
+arrivals, where the Liberty arcs divide each by its own 5% derate. The earliest
+sink at every corner is the clock pin of engine 5's table, and the latest is a
+flop. The report on the ECO database (``CLOCK_DB=build/eco/6_eco.odb``) gave
+the same figures.
+
+The timing views give these minimum periods. The views of the two revisions
+are the same to 0.0001 ps.
+
+=======  =======================  ========================
+Corner   ``clk`` minimum period   ``pclk`` minimum period
+=======  =======================  ========================
+slow     837.7 ps                 1,325.9 ps
+typical  665.7 ps                 979.3 ps
+fast     578.6 ps                 785.8 ps
+=======  =======================  ========================
+
+At the slow corner ``clk`` thus has 71.3 ps of margin at 909 ps and 31.9 ps at
+869.6 ps, which are the worst setup slacks that the sessions writing the slow
+views report.
 
 In scan shift both clocks run at 10 ns with ``scan_en`` and ``scan_mode`` at 1.
 In functional use tie both to 0. Chains 0 to 14 shift on ``clk`` and chain 15
@@ -31,8 +106,10 @@ Resets
 
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Both
 are active low, may be driven asynchronously and are synchronized inside for
-assertion and release. Keep both clocks running during a reset, and hold the
-resets low for at least these times:
+assertion and release. Each pin passes two flops of its own clock, so the
+internal reset follows the pin at the second rising edge after it falls and
+after it rises. In ``scan_mode`` the synchronizer is bypassed. Keep both clocks
+running during a reset, and hold the resets low for at least these times:
 
 ============  ===============================
 Reset         Minimum low time
@@ -92,43 +169,191 @@ of the stop sequence. Let the streams finish the open events, wait for
 Floorplan and pins
 ------------------
 
-The block uses signal layers M1 to M7, and its supply mesh on M8 and M9 covers
-the whole outline. Route no top-level signal over it. Pins are on M4 on the
-west and east edges and on M5 on the north and south edges, with the
-interfaces on the edges given in :doc:`interface`. The outline and the pin
-positions are in the LEF of each database and are the same in both.
+The outline is 272.592 x 183.600 um in both revisions. The block uses signal
+layers M1 to M7, and its supply mesh on M8 and M9 covers the whole outline.
+Route no top-level signal over it. The abstract blocks every layer from M1 to
+M9 over the whole outline, so the top connects only at the pins. The
+interfaces on each edge are given in :doc:`interface`.
 
-Power
------
+The pin map below was read from the LEF views that ``make views`` wrote. Both revisions have the same
+388 signal pins. Every pin shape is 0.24 um deep and 0.024 um wide, and the
+positions run along the edge from the south-west corner.
 
-The block's static IR drop is at most 3% of the supply on each rail, counted
-from its M9 bump sites, with 2 mW for each SRAM macro and the cells at the
-power of the workload run. The drops of the levels add, so the top must keep
-the drop from the package to those sites within the chip's budget less the
-block's 3%. Feed VDD and VSS at the block's M9 sites, each net on its own
-50 um grid, offset by half a pitch, as :doc:`plan` describes under the power
-grid. The supply pins of the block are on M9.
+=====  =====================================  =====  =====  ================  ==========
+Edge   Pins                                   Count  Layer  Span (um)         Pitch (um)
+=====  =====================================  =====  =====  ================  ==========
+west   ``track_*``                            131    M4     y 7.8 to 175.8    1.30
+south  ``stub_*``                             67     M5     x 8.7 to 263.8    3.17
+east   ``cand_*``                             67     M4     y 8.4 to 175.2    2.54
+north  ``apb_*``                              85     M5     x 7.6 to 131.7    1.20
+north  ``clk``, ``pclk``, ``rst_n``,          4      M5     x 134.8 to 138.0  1.0 to 1.2
+       ``presetn``
+north  ``scan_*``                             34     M5     x 141.8 to 263.9  3.02
+=====  =====================================  =====  =====  ================  ==========
+
+The valid, last and ready pins of each stream sit at the middle of their edge
+(``track_*`` at y 90.5 to 93.1 um, ``cand_*`` at y 89.3 to 94.3 um,
+``stub_*`` at x 133.1 to 139.4 um). The north and south edges have no pins
+over the two table pairs at x 69 to 95 um and 178 to 203 um.
+
+Port budgets
+------------
+
+The constraints of each mode give every port a share of its clock's period
+outside the block, counted from the mean clock arrival at the block's
+registers. Minimum delays are 0 ps at every port. The table gives the maximum
+input or output delay of the functional mode, as the SDC views of each
+revision carry it.
+
+=================================================================  ======  =====  =========  ========
+Ports                                                              Clock   Share  Base       ECO
+=================================================================  ======  =====  =========  ========
+``track_data``, ``track_valid``, ``track_last``                    clk     50%    454.5 ps   434.8 ps
+``track_ready``                                                    clk     50%    454.5 ps   434.8 ps
+``stub_data``, ``stub_valid``, ``stub_last``                       clk     40%    363.6 ps   347.8 ps
+``stub_ready``                                                     clk     40%    363.6 ps   347.8 ps
+``cand_data``, ``cand_valid``, ``cand_last``                       clk     45%    409.1 ps   391.3 ps
+``cand_ready``                                                     clk     45%    409.1 ps   391.3 ps
+``scan_en``, ``scan_mode``, ``scan_in`` and ``scan_out`` 0 to 14   clk     40%    363.6 ps   347.8 ps
+APB inputs and outputs, ``scan_in[15]``, ``scan_out[15]``          pclk    40%    4000 ps    4000 ps
+=================================================================  ======  =====  =========  ========
+
+``rst_n`` and ``presetn`` carry no port delay. Each is bounded by a maximum
+delay of 869.6 ps from the pin, without clock latency, and has no hold check.
+In the ``shift`` mode every port has 4000 ps (40% of 10 ns) outside, against
+``clk`` or ``pclk`` as its chain requires. The SDC views name the register
+whose clock pin stands for the mean arrival
+(``u_match_arbiter.winner_entry[1][731]`` for ``clk`` and
+``u_apb_cdc.payload_address[8]`` for ``pclk``), so they apply to the netlist
+with its parasitics and not to the timing model.
+
+Power and IR drop
+-----------------
+
+The block's static drop must stay within 3% of the supply on each rail, which
+is the block's share of the chip budget. The drops of the levels add, so the
+top must keep the drop from the package to the block's bump sites within the
+chip's budget less the block's 3%. The supply pins of the block are 25 VDD
+and 26 VSS straps on M9, 1.6 um wide, which run from south to north at a pitch
+of 10.8 um for each net.
+
+Feed each rail at the bump sites of the bump plan (``make bump-plan``). The
+pads are 16 um squares on a grid of 25 um centred on the outline, with VDD on
+the even columns and rows and VSS on the odd ones, so each rail has 15 sites
+on its own 50 um grid.
+
+====  ======================================  ======================
+Rail  x of the pad centres (um)               y of the pad centres (um)
+====  ======================================  ======================
+VDD   23.796, 73.796, 123.796, 173.796,       29.3, 79.3, 129.3
+      223.796
+VSS   48.796, 98.796, 148.796, 198.796,       54.3, 104.3, 154.3
+      248.796
+====  ======================================  ======================
+
+``make ir-check`` on the layout of commit 4c9967c gave the base figures below.
+It computes the drop at the typical corner (0.70 V, 25 C) from these sites,
+with each pad feeding every M9 strap of its rail under it at three points. The
+cell power is the static timer's, propagated from a toggle rate of 0.1 at the
+data inputs with ``scan_en``, ``scan_mode`` and both resets held, not the
+activity of the workload run. The SRAM macros draw what their models give (the
+clock-pin energy of each edge), and nothing is added for them. The ECO figures
+come from ``make eco-ir``, the same check on the ECO database with ``clk`` at
+869.6 ps.
+
+========================  =============  =============
+Power, typical corner     Base, 909 ps   ECO, 869.6 ps
+========================  =============  =============
+SRAM macros               73.2 mW        76.4 mW
+sequential cells          46.5 mW        48.6 mW
+combinational cells       31.3 mW        32.7 mW
+clock tree                12.5 mW        13.0 mW
+total                     163 mW         171 mW
+of which leakage          2.2 mW         2.2 mW
+========================  =============  =============
+
+=========  ====================  ====================  ==============
+Rail       Base, 909 ps          ECO, 869.6 ps         Limit
+=========  ====================  ====================  ==============
+VDD        18.3 mV (2.62%)       19.2 mV (2.74%)       21 mV (3%)
+VSS        16.4 mV (2.35%)       17.2 mV (2.45%)       21 mV (3%)
+=========  ====================  ====================  ==============
+
+The worst VDD point is at a clock buffer at (70.5, 153.6) um and the worst VSS
+point at one at (70.4, 13.0) um, in both revisions. The power and the drop are
+estimates, because the SRAM power comes from the kit's abstract models. The
+sign-off command's own power and drop checks did not run on this database. It
+refuses a macro power of zero, and its run on the base (``so-power``) ended
+with both checks open and no power figure.
 
 Hand-off views
 --------------
 
-The Makefile at the top of the repository builds every view from a clean
-checkout, for each of the two databases: the base at 1.10 GHz and the ECO at
-1.15 GHz. The ECO database comes with the scripts of its rounds.
+``make views`` writes the views of both revisions from their routed databases,
+and ``make views-check`` checks that each is complete, ends as its format
+requires and carries the block's 388 ports. The databases must exist first
+(``make final``, then ``make eco``). ``make signoff`` builds them and the views
+in one run. The views land in ``build/views/base`` and ``build/views/eco``, each
+with its logs in ``logs/``. On the databases of commit 4c9967c,
+``make views views-check`` passed for both revisions.
 
-============  ==========================================================
-View          Contents
-============  ==========================================================
-GDS           the merged layout of the block
-LEF           the abstract: outline, pins and obstructions
-Liberty       the block's timing model, one per corner (slow at 0.63 V and
-              100 C, typical and fast)
-netlist       the final Verilog netlist, with the scan chains stitched
-SPEF          parasitics per corner (slow with maximum RC, fast with
-              minimum RC, typical)
-SDC           constraints for the ``func`` and ``shift`` modes
-============  ==========================================================
+=============================  ==============================================================
+View                           Written from
+=============================  ==============================================================
+``hirta_mtm.gds``              a copy of the revision's GDS, in which the standard cells of the
+                               kit are merged
+``hirta_mtm.lef``              the database, as an abstract with the outline, the pins and
+                               every used layer blocked over the whole outline
+``hirta_mtm.v``                the database, with the scan chains stitched and the taps,
+                               decaps and fill (30 masters without signal pins) left out
+``hirta_mtm_<corner>.lib``     one session for each of slow, typical and fast, with only that
+                               corner's cell libraries (and the SRAMs' typical ones), the
+                               extracted parasitics and the functional constraints at the
+                               revision's period, less their driving cells
+``hirta_mtm_<corner>.spef``    a copy of the one extracted SPEF
+``hirta_mtm_<mode>.sdc``       for ``func`` and ``shift``, the mode's constraints read at the
+                               revision's period with all three corners loaded, with the
+                               reference registers of the port budgets written out
+=============================  ==============================================================
 
-The kit ships only abstracts and typical timing for its SRAM macros. Their
-cells in the GDS hold no layout, and every timing and power figure that
-depends on them is an estimate.
+The timing views leave out the driving cell because the model would count the
+``clk`` port's driver into every arc, and the top brings its own. The SDC views
+keep the ``BUFx2_ASAP7_75t_R`` driving cell of the constraints, without a
+library name, so replace it with the top's driver. The sessions that wrote the
+timing views report these worst slacks of the functional mode, without the
+driving cell:
+
+=======  ================  ================  ===============
+Corner   Setup, base       Setup, ECO        Hold, both
+=======  ================  ================  ===============
+slow     +71.3 ps          +31.9 ps          +23.6 ps
+typical  +186.7 ps         +167.0 ps         +14.4 ps
+fast     +240.0 ps         +220.3 ps         +7.1 ps
+=======  ================  ================  ===============
+
+The views of the two revisions are written from the same database and differ
+only where the period enters. Between ``base`` and ``eco`` only the functional
+SDC view and the minimum period of the typical timing view (by 0.0001 ps)
+differ, and every other view is the same file.
+
+Limits of the views
+-------------------
+
+Note these limits when you use the views:
+
+* The cells ``fakeram7_256x32`` and ``fakeregfile_128x64`` in the GDS are empty
+  black boxes, because the kit has no layout for its SRAMs. DRC and LVS at the
+  top must treat them as such.
+* The kit has typical timing only for the SRAMs, and the view of every corner
+  uses it. The constraints derate the macro arcs by 10% (0.90 early, 1.10 late)
+  to cover this. Every timing figure that rests on an SRAM model, the arrival
+  at the SRAM clock pins included, is an estimate.
+* The timing model leaves out path exceptions given with ``-through`` or
+  ``-to``, and the log of each timing view warns of it. This drops every
+  crossing bound and hold exception of the constraints except those on
+  ``rst_n`` and ``presetn``, which use ``-from`` only, so the model can be
+  tighter than the block's own constraints. The two reset pins appear in the
+  model as setup arcs to ``clk`` and ``pclk`` with no hold arc.
+* The kit has one set of extraction rules, so the three SPEF views are the
+  same file, in both revisions. The corners differ only in their cell
+  libraries.

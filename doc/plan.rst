@@ -580,7 +580,9 @@ Clock tree, scan and gating
 Every ``clk`` sink has at most 350 ps of insertion delay and at most 80 ps of
 skew at every corner. This includes the 24 SRAM clock pins (one per table, a
 read and a write clock per bank) and every gated branch. The SRAM clock pins
-hang on the register tree, and the clock is routed on M5 to M7. The project's
+hang on the register tree, each fed one level above a leaf, so that the macro
+clock comes before the launching flops' and the 50 ps macro hold needs fewer
+buffers. The clock is routed on M5 to M7. The project's
 own script measures insertion and skew, because the sign-off clock figures
 count registers only.
 
@@ -590,8 +592,12 @@ for the output queue. The test enable of every gate is ``scan_en``.
 
 The design has full scan with 16 chains. Chains 0 to 14 hold the ``clk``
 flops, and chain 15 holds every ``pclk`` flop, so no chain mixes the two
-clocks. The chains are stitched by location after global placement. A chain
-never ends on the first stage of a synchronizer. ``scan_in`` is unread and
+clocks. The chains are stitched by location after global placement, and
+reordered once the clock tree is built: each chain then follows a depth-first
+walk of the tree, later branch first, and keeps its first and last flop.
+Consecutive links then share a leaf or sit on leaves that come later along the
+chain, and the shift paths need almost no hold buffers. A chain never ends on
+the first stage of a synchronizer. ``scan_in`` is unread and
 ``scan_out`` is tied to 0 in the RTL, and both connect when the chains are
 stitched.
 
@@ -669,20 +675,28 @@ Signals use M1 to M7. M8 and M9 carry only the supply.
 Power grid
 ----------
 
-The supply runs on M1 and M2 rails along the cell rows, light M5 and M6
-straps, and an M8 and M9 mesh. The mesh alternates VDD and VSS straps every
-25 um, so each net repeats every 50 um and every bump site lands on a strap of
-its own net. The M5 and M6 straps have a pitch of 12.5 um, half that of the
-mesh. Every macro gets at least one VDD and
-one VSS strap on M5 across all of its M4 supply stripes. Straps over macros
-stay on M5 and above, clear of the macro obstructions on M1 to M4.
+The supply runs on M1 and M2 rails along the cell rows, M5 and M6 straps, and
+an M8 and M9 mesh. The M8 and M9 straps are 1.6 um wide and alternate VSS and
+VDD with a pitch of 10.8 um for each net. M6 straps (0.288 um) have the same
+pitch, and M5 straps (0.12 um) half of it, 5.4 um, which halves the run along
+the 18 nm rails. Over each macro, VDD and VSS straps on M5 of 0.312 um cross
+all of its M4 supply stripes at a pitch of 2.16 um. Straps over macros stay
+on M5 and above, clear of the macro obstructions on M1 to M4. The vias from
+M6 to M8 use a cut pitch of 0.078 um and those from M8 to M9 0.114 um, which
+the deck's via spacing needs.
 
-The static drop is computed with each net fed at bump sites on M9, VDD and VSS
-each on its own 50 um grid and offset from each other by half a pitch. Each
-SRAM macro is taken at 2 mW, and the cells at the power of the workload run.
-The drop must stay within 3% of the supply on each rail (21 mV at 0.70 V).
-This 3% is the block's share of the chip budget, as :doc:`integration`
-explains.
+The bump plan (``scripts/bump_plan.py``, from the same settings as the grid)
+puts 16 um pads on a 25 um grid centred on the outline. VDD takes the even
+columns and rows and VSS the odd ones, so each rail has its own 50 um grid and
+15 sites on this outline. Each pad feeds every M9 strap of its net under it at
+three points along the strap, and those points are the sources of the
+sign-off configuration (``make bump-plan`` writes them).
+
+The static drop is computed at the typical corner with each rail fed at its
+bump sites and the cells at the power of the final netlist. The SRAM macros
+draw what their models give, with no power added. The drop must stay within
+3% of the supply on each rail (21 mV at 0.70 V). This 3% is the block's share
+of the chip budget, as :doc:`integration` explains.
 
 .. _timing-plan:
 
