@@ -478,11 +478,10 @@ Because assertion is synchronized too, the ready and valid outputs that go to
 the neighbours sharing ``clk`` change only on clock edges. In ``scan_mode`` the
 internal reset follows the inverted pin directly.
 
-The port handshake registers take the synchronizer output directly. Every
-other register takes it through one more register stage, copied per unit, which
-also splits the fan-out. A port therefore closes one edge before the logic
-behind it enters reset and opens only after that logic has left it, so no port
-accepts a transfer while the logic behind it is in reset. Registers behind a
+Every register of the domain, the port handshake registers included, takes
+the synchronizer output directly, and the layout buffers its fan-out. A port
+therefore enters and leaves reset at the same edge as the logic behind it, so
+no port accepts a transfer while that logic is in reset. Registers behind a
 clock gate hold data only. Every valid, pointer and state bit is on the free
 clock, so a reset never depends on a gate being open.
 
@@ -522,8 +521,8 @@ Reset         Minimum low time              Needed for
 ``presetn``   4 ``pclk`` cycles             the ``pclk`` domain to clear
 ============  ============================  ====================================
 
-The ``clk`` logic needs four cycles of ``rst_n``: two synchronizer stages, the
-distribution register, and the edge at which the registers take the reset. The
+The ``clk`` logic needs three cycles of ``rst_n``: two synchronizer stages and
+the edge at which the registers take the reset. The
 16 cycles cover that with margin, whatever the ratio of the two clocks. The
 40 ns are four ``pclk`` periods. The ``clk`` domain's reset level crosses to
 ``pclk`` through two flops, and needs one period to be sampled at all, two for
@@ -534,8 +533,8 @@ then). A pending access that missed the reset would wait for an answer that
 never comes. Seeing the reset, the ``pclk`` side ends the access with
 ``apb_pslverr`` and drops its request, which arms the ``clk`` side again.
 
-``presetn`` needs two synchronizer stages, the distribution register and the
-edge that takes the reset, which is four ``pclk`` cycles. It need not wait for
+``presetn`` needs two synchronizer stages and the edge that takes the reset,
+three ``pclk`` cycles, and the specification asks four to keep one in hand. It need not wait for
 the ``clk`` side, because after its reset the ``pclk`` side starts a new
 request only after it has seen the acknowledge low.
 
