@@ -12,7 +12,7 @@ ECO_TIMING_ENV = ECO_REPORTS=$(ECO_REPORTS) ECO_PERIOD_PS=$(ECO_PERIOD_PS) LAYOU
   LAYOUT_SHIFT_SDC=$(LAYOUT_SHIFT_SDC) LAYOUT_THREADS=$(BACKEND_THREADS)
 ECO_OWN_CHECKS := eco-touched eco-slvt eco-clock eco-equiv eco-ir
 
-.PHONY: eco eco-round0 eco-timing eco-touched eco-slvt eco-clock eco-equiv signoff-eco signoff-eco-own
+.PHONY: eco eco-round0 eco-timing eco-touched eco-slvt eco-clock eco-equiv signoff-eco signoff-eco-tool signoff-eco-own
 
 eco: $(ECO_DIR)/6_eco.gds
 
@@ -73,9 +73,12 @@ SIGNOFF_ECO_OUT := $(BUILD)/signoff/$(TOP)_eco
 
 signoff-eco: eco
 	@status=0; \
-	signoff run $(SIGNOFF_ECO_CONFIG) -j $(THREADS) --out $(SIGNOFF_ECO_OUT) || status=1; \
+	$(MAKE) --no-print-directory signoff-eco-tool || status=1; \
 	$(MAKE) --no-print-directory signoff-eco-own || status=1; \
 	exit $$status
+
+signoff-eco-tool:
+	signoff run $(SIGNOFF_ECO_CONFIG) -j $(THREADS) --out $(SIGNOFF_ECO_OUT)
 
 signoff-eco-own:
 	@mkdir -p $(BUILD)/signoff/own-eco
