@@ -5,7 +5,8 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 PLACED_DEF := $(BUILD)/layout/2_place.def
 PLACED_NETLIST := $(BUILD)/layout/2_place.v
 
-CI_STEPS := signoff-bench cases-check unit reset-x place equiv-placed signoff-early floorplan-check scan-shift
+CI_STEPS := signoff-bench cases-check script-selftests unit reset-x place equiv-placed signoff-early floorplan-check \
+  scan-shift
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -30,6 +31,9 @@ ci:
 
 ci-signoff-bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants,goals --out $(CI_DIR)/signoff-bench
+
+ci-script-selftests:
+	$(MAKE) --no-print-directory bump-plan-check ir-judge-selftest eco-checks-selftest
 
 ci-cases-check:
 	$(MAKE) --no-print-directory cases-check
