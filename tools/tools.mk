@@ -12,6 +12,8 @@ PNR_VERSION = laypnr --version
 SIM = poppy sim --threads $(THREADS)
 SIM_VERILATE = poppy verilate
 SIM_VERSION = poppy --version
+SIM_STOP_AT_FIRST_ERROR = --stop-after-errors 1
+SIM_ERROR_LINE = ^ERROR:
 
 EQUIV = eqcheck --config
 EQUIV_VERSION = eqcheck --version
