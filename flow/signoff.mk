@@ -6,7 +6,7 @@ OWN_CHECKS := scan-shift-final reset-x clock-report slvt-share setup-headroom ch
 .PHONY: signoff signoff-tool signoff-own $(addprefix own-,$(OWN_CHECKS))
 
 # Rebuild both revisions to GDS, then run the sign-off command on each, every
-# own check and the mutant proofs, and build the views, even after a failure,
+# own check, the mutant proofs and the survivors' check, and build the views, even after a failure,
 # so that one run lists all misses. The two sign-off runs and the proofs go
 # side by side, each with its log in the sign-off folder.
 signoff: final eco
@@ -14,12 +14,12 @@ signoff: final eco
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-tool > $(BUILD)/signoff/base.log 2>&1 & base=$$!; \
 	$(MAKE) --no-print-directory signoff-eco-tool > $(BUILD)/signoff/eco.log 2>&1 & eco=$$!; \
-	$(MAKE) --no-print-directory mutant-proofs > $(BUILD)/signoff/mutant-proofs.log 2>&1 & proofs=$$!; \
+	$(MAKE) --no-print-directory mutant-proofs mutant-survivors > $(BUILD)/signoff/mutants.log 2>&1 & proofs=$$!; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
 	$(MAKE) --no-print-directory signoff-eco-own || status=1; \
 	$(MAKE) --no-print-directory eco-round0 eco-timing || status=1; \
 	$(MAKE) --no-print-directory views views-check || status=1; \
-	for job in base eco mutant-proofs; do \
+	for job in base eco mutants; do \
 	  case $$job in base) pid=$$base;; eco) pid=$$eco;; *) pid=$$proofs;; esac; \
 	  if wait $$pid; then echo "signoff: $$job passed"; else status=1; echo "signoff: $$job FAILED"; fi; \
 	  tail -n 40 $(BUILD)/signoff/$$job.log; \

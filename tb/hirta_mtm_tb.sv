@@ -128,9 +128,18 @@ module hirta_mtm_tb;
     return $sformatf("%0.1f ns", $realtime);
   endfunction
 
+  // The RTL assertions are judged only once the clk-domain reset has acted, see power_up.
+  bit assertions_on = 1'b0;
+  bit verdict_given = 1'b0;
+
   task automatic finish_bench();
     $display("[%s] %0d stub words and %0d track beats taken, %0d candidate words checked, %0d APB accesses, %0d errors",
              now(), stub_transfers, track_transfers, checked_words, apb_accesses, errors);
+    if (!assertions_on && errors == 0) begin
+      errors++;
+      $display("[%s] ERROR: the RTL assertions were never switched on", now());
+    end
+    verdict_given = 1'b1;
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -835,6 +844,15 @@ module hirta_mtm_tb;
         hold_apb_reset();
         presetn = 1'b1;
       end
+      begin
+        // Switch the RTL assertions on once both synchronized resets are asserted (two edges of each
+        // clock with its pin low), while the pins are still held low. Their own guard,
+        // disable iff (reset !== 1'b0), then keeps them off until the reset is released.
+        while (rst_low_edges < 3 || presetn_low_edges < 3) @(negedge clk);
+        if (!assertions_on) $display("[%s] reset has acted, RTL assertions on", now());
+        assertions_on = 1'b1;
+        $asserton;
+      end
     join
     repeat (4) @(posedge pclk);
     last_clk_rise = $realtime;
@@ -1493,6 +1511,11 @@ module hirta_mtm_tb;
   // main
   initial begin : main
     real units;
+    // Judge no assertion before reset has acted. Before its first reset the design's registers are
+    // unknown, but reset_sync takes the high rst_n pin and drives its output to a known 0 at the second
+    // clk edge, which opens the RTL assertions' guard, disable iff (reset !== 1'b0), over unknown state.
+    // power_up switches them on again once the reset has acted.
+    $assertoff;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.909;
@@ -1561,6 +1584,12 @@ module hirta_mtm_tb;
     // wait for stray words after the last event
     repeat (200) @(posedge clk);
     finish_bench();
+  end
+
+  // A run that the simulator ends before the bench's verdict, for example at an assertion's $error
+  // when it stops at the first error, must not look like a pass.
+  final begin
+    if (!verdict_given) $display("BENCH FAIL: the run ended at %s before the bench's verdict", now());
   end
 
   // watchdog

@@ -41,7 +41,10 @@ $(BENCH_BUILD)/verilator/bench: $(BENCH_BUILD)/files.f $(shell cat $(BENCH_BUILD
 	  --output-split 30000 -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0" \
 	  -Mdir $(@D) -o bench -f $(BENCH_BUILD)/files.f > $(@D)/build.log 2>&1 || (tail -40 $(@D)/build.log; false)
 
-# a run passes on a last line of BENCH PASS, with no failure or error printed and a zero exit
+# A run passes on a last line of BENCH PASS, with no failure or error printed and a zero exit. An
+# assertion that fires is an error in both simulators (Verilator prints %Error, the four-state
+# simulator the line that SIM_ERROR_LINE matches), and the bench cannot see it, so the log is searched
+# for both.
 define bench_runs
 	@mkdir -p $(BENCH_BUILD)/$(1)-logs
 	@passed=0; failed=0; \
@@ -53,7 +56,7 @@ define bench_runs
 	  $(2) $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1 || status=$$?; \
 	  seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
 	  last=$$(grep -v '^- ' $$log | tail -1 || true); \
-	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' $$log; then \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error\|$(SIM_ERROR_LINE)' $$log; then \
 	    passed=$$((passed + 1)); verdict=PASS; \
 	  else \
 	    failed=$$((failed + 1)); verdict=FAIL; \
@@ -69,7 +72,10 @@ endef
 bench: $(BENCH_BUILD)/verilator/bench $(BENCH_BUILD)/runs.txt
 	$(call bench_runs,verilator,$(BENCH_BUILD)/verilator/bench)
 
-# the same runs in the four-state simulator
+# the same runs in the four-state simulator, which like Verilator ends a run at its first error, so
+# that no BENCH PASS follows a failed assertion (the bench's final block then prints BENCH FAIL)
+BENCH_SIM_STOP ?= $(SIM_STOP_AT_FIRST_ERROR)
+
 bench-sim: $(BENCH_BUILD)/files.f $(BENCH_BUILD)/runs.txt
 	@test -n '$(call SIM_BENCH,x,y)' || (echo "SIM_BENCH is not defined, see tools/tools.mk"; false)
-	$(call bench_runs,sim,$(call SIM_BENCH,$(BENCH_TOP),$(BENCH_BUILD)/files.f))
+	$(call bench_runs,sim,$(call SIM_BENCH,$(BENCH_TOP),$(BENCH_BUILD)/files.f) $(BENCH_SIM_STOP))
