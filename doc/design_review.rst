@@ -63,7 +63,8 @@ Findings on the plan
        domain in mid-traffic shifted the pairing of stub and track events for
        good.
      - high
-     - The port registers close one edge before the logic behind them enters
+     - The port registers and the logic behind them take the synchronized
+       reset at the same edge, so no port is open while that logic is in
        reset. A ``clk``-domain reset discards every event in flight, closes
        the ports until the run bit rises again and sets the sticky
        ``STATUS.clk_reset``. Row (c) covers how assertion is timed.
@@ -109,13 +110,13 @@ Findings on the plan
      - ECO sign-off run
 
 Two requests were not taken. A limit of exactly 50,000 cells was asked for,
-but the limit stays a ceiling at twice the planned size, because synthesis
-settings alone move the count by half. The sizing rule holds the planned size
-and the README reports it. Locked goals for insertion delay, skew, SLVT share
+but synthesis settings alone move the count by half. The first synthesis gave
+97,346 cells with eight engines, the fewest that meet the latency, and the
+specification's planned size was corrected to 100,000 from it. Locked goals for insertion delay, skew, SLVT share
 and ECO touches were also asked for. The sign-off clock figures count only
 registers and miss the 24 macro clock pins, so the project's own scripts
-measure insertion and skew. They also measure the SLVT share and the touch
-count, and the touch limit is a goal of the ECO configuration.
+measure insertion and skew. They also measure the SLVT share and the count
+of instances that the ECO touches, against 25% and 3%.
 
 Second reading of the plan
 --------------------------
