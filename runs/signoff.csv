@@ -1,9 +1,18 @@
 name,figure,value
-hirta_mtm,cell_area_um2,17737.2
+hirta_mtm,bench_event_interval_cycles,20
+hirta_mtm,bench_latency_cycles,30
+hirta_mtm,bench_random_interval_cycles,32.93
+hirta_mtm,bench_workload_end_ns,1369.4
+hirta_mtm,bench_workload_start_ns,580.6
+hirta_mtm,cell_area_um2,17242.8
 hirta_mtm,core_area_um2,48095.8
 hirta_mtm,die_area_um2,50047.9
-hirta_mtm,hold_slack_ns,0.006143
+hirta_mtm,excepted_endpoints,366
+hirta_mtm,exceptions,22
+hirta_mtm,hold_slack_ns,0.009326
+hirta_mtm,max_delays_ns,0.8696
 hirta_mtm,period_ns,0.909
-hirta_mtm,power_mw,156.502
-hirta_mtm,setup_slack_ns,0.065349
-hirta_mtm,wire_length_um,837722
+hirta_mtm,setup_slack_ns,0.07151
+hirta_mtm,synth_cells,97346
+hirta_mtm,timed_endpoints,115085
+hirta_mtm,wire_length_um,914456
