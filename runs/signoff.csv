@@ -16,3 +16,20 @@ hirta_mtm,setup_slack_ns,0.07151
 hirta_mtm,synth_cells,97346
 hirta_mtm,timed_endpoints,115085
 hirta_mtm,wire_length_um,914456
+hirta_mtm_eco,bench_event_interval_cycles,20
+hirta_mtm_eco,bench_latency_cycles,30
+hirta_mtm_eco,bench_random_interval_cycles,32.93
+hirta_mtm_eco,bench_workload_end_ns,1369.4
+hirta_mtm_eco,bench_workload_start_ns,580.6
+hirta_mtm_eco,cell_area_um2,17242.8
+hirta_mtm_eco,core_area_um2,48095.8
+hirta_mtm_eco,die_area_um2,50047.9
+hirta_mtm_eco,excepted_endpoints,366
+hirta_mtm_eco,exceptions,22
+hirta_mtm_eco,hold_slack_ns,0.009326
+hirta_mtm_eco,max_delays_ns,0.8696
+hirta_mtm_eco,period_ns,0.8696
+hirta_mtm_eco,setup_slack_ns,0.043183
+hirta_mtm_eco,synth_cells,97346
+hirta_mtm_eco,timed_endpoints,115085
+hirta_mtm_eco,wire_length_um,914456
