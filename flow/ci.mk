@@ -5,7 +5,7 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 PLACED_DEF := $(BUILD)/layout/2_place.def
 PLACED_NETLIST := $(BUILD)/layout/2_place.v
 
-CI_STEPS := signoff-bench cases-check script-selftests unit reset-x place equiv-placed signoff-early floorplan-check \
+CI_STEPS := cases-check script-selftests unit reset-x place signoff-bench equiv-placed signoff-early floorplan-check \
   scan-shift
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
@@ -29,8 +29,11 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# The die area goal needs the placement check, which reads the placed DEF here.
 ci-signoff-bench:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants,goals --out $(CI_DIR)/signoff-bench
+	@test -s $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) -D final=$(basename $(PLACED_DEF)) \
+	  --only lock,design,bench,coverage,mutants,placement,goals --out $(CI_DIR)/signoff-bench
 
 ci-script-selftests:
 	$(MAKE) --no-print-directory bump-plan-check ir-judge-selftest eco-checks-selftest
