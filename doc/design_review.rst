@@ -9,6 +9,14 @@ plusarg. Every high finding is covered by a test or a run. The last table
 holds faults found later, while the latency budget and the register map of
 the specification were derived.
 
+Every ``+test`` run named in the tables passed in the bench check of the
+sign-off run release-1 (14 of 14 items, both configurations) and in the
+four-state simulator (``make bench-sim``, 10 of 10). Row 4 rests on the
+synthesis run synth-2, row 9 on ``make setup-headroom`` in release-1 (0
+endpoints within 40 ps of failing), and row 10 on the ECO configuration's
+run in release-1, which times the crossing bound of 0.8696 ns at a period
+of 869.6 ps. The runs are recorded in ``runs/``.
+
 Findings on the plan
 --------------------
 

@@ -91,3 +91,84 @@ sign-off. Area is the design area that the tool reports (synthesis: standard cel
      - n/a
      - n/a
      - :doc:`2026-12-23_first_signoff`
+   * - hold-1
+     - GDS (route-1)
+     - +59.9
+     - 0
+     - +7.5
+     - 0
+     - 0 (router)
+     - 22,990
+     - :doc:`2026-12-23_hold_classes`
+   * - hold-2
+     - GDS
+     - not recorded
+     - 0
+     - not recorded
+     - 0
+     - 0 (router)
+     - n/a
+     - :doc:`2026-12-23_hold_classes`
+   * - hold-3
+     - GDS
+     - +67.1
+     - 0
+     - +8.58
+     - 0
+     - 0 (router)
+     - 22,480
+     - :doc:`2026-12-23_hold_classes`
+   * - ir-1 to ir-5
+     - own drop check
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`2026-12-23_static_drop`
+   * - signoff-3
+     - whole sign-off
+     - +65.6 (sign-off)
+     - 0
+     - +10.4 (sign-off)
+     - 0
+     - 0 (deck)
+     - n/a
+     - :doc:`2026-12-23_whole_signoff`
+   * - signoff-4
+     - whole sign-off
+     - +71.5 (sign-off)
+     - 0
+     - +9.3 (sign-off)
+     - 0
+     - 0 (deck)
+     - 22,299
+     - :doc:`2026-12-23_whole_signoff`
+   * - eco-0
+     - ECO round 0, 869.6 ps
+     - +31.9
+     - 0
+     - +8.6
+     - n/a
+     - n/a
+     - 22,480
+     - :doc:`2026-12-23_eco_round0`
+   * - eco-signoff-1
+     - whole sign-off, ECO
+     - +43.2 (sign-off)
+     - 0
+     - +9.3 (sign-off)
+     - 0
+     - 0 (deck)
+     - 22,299
+     - :doc:`2026-12-23_whole_signoff`
+   * - release-1
+     - make signoff, both revisions
+     - +71.5 / +43.2 (sign-off)
+     - 0
+     - +9.3 (sign-off)
+     - 0
+     - 0 (deck)
+     - 22,299
+     - :doc:`2026-12-23_whole_signoff`
