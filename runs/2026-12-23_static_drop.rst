@@ -27,16 +27,16 @@ sites were sparsest (15 VSS sites against 20 VDD on this outline), and the
 worst VDD node at bank 2's M4 pins in the middle row, fed through 0.12 um M5
 straps.
 
-========  =====================================================  ======  ======
-Run       Change                                                 VDD     VSS
-========  =====================================================  ======  ======
-ir-1      layout of signoff-2 (own check)                        3.76%   4.60%
-ir-2      M5 straps at a pitch of 5.4 um                         3.27%   3.43%
-ir-3      ir-2, placement density 0.52 in place of 0.62          no gain in the worst node
-ir-4      ir-2, M6 straps at 5.4 um too                          grid check failed
-ir-5      equal sites (15 a rail), M5 at 5.4 um, 0.312 um        2.62%   2.35%
+========  =====================================================  ===========  ===========
+Run       Change                                                 VDD          VSS
+========  =====================================================  ===========  ===========
+ir-1      layout of signoff-2 (own check)                        3.76%        4.60%
+ir-2      M5 straps at a pitch of 5.4 um                         3.27%        3.43%
+ir-3      ir-2, placement density 0.52 in place of 0.62          no gain      no gain
+ir-4      ir-2, M6 straps at 5.4 um too                          grid broken  grid broken
+ir-5      equal sites (15 a rail), M5 at 5.4 um, 0.312 um        2.62%        2.35%
           macro straps
-========  =====================================================  ======  ======
+========  =====================================================  ===========  ===========
 
 ir-3 spread the cells towards the empty corners, but the worst nodes stayed
 at the macro pins and the bank edges, so the density went back to 0.62. ir-4
