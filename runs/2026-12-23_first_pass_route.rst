@@ -7,7 +7,7 @@ from placement to a GDS with ``make final`` on 8 threads.
 =========================  =========  ====  ===========  ========  ====  =======  ==========
 Stage                      WNS (ps)   TNS   Hold (ps)    Overflow  DRC   Cells    Area (um2)
 =========================  =========  ====  ===========  ========  ====  =======  ==========
-2_place (ideal clocks)     +54.9      0     none         0         n/a   107,266  22,117
+2_place (ideal clocks)     +54.9      0     unrepaired   0         n/a   107,266  22,117
 3_cts before repair        +11.2      0     -24.2        n/a       n/a   n/a      n/a
 3_cts                      +59.8      0     +8.7         n/a       n/a   112,441  22,769
 4_route, global routes     +46.3      0     -9.2         0         n/a   n/a      n/a
