@@ -73,11 +73,9 @@ name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
-# The SRAM models carry their own clock-pin energy (1.345 pJ an edge), which at
-# a full clock rate is 3.0 mW a table and 5.9 mW a bank, above the 2 mW per
-# macro that the IR limit assumes, so nothing is added to them.
-[power]
-macro_mw = { fakeram7_256x32 = 0.0, fakeregfile_128x64 = 0.0 }
+# No macro power is added. The SRAM models carry their own clock-pin energy
+# (1.345 pJ an edge), 3.0 mW a table and 5.9 mW a bank at a full clock rate,
+# which is above the 2 mW per macro that the IR limit assumes.
 
 # sustained workload: event interval and latency
 [[goal]]
