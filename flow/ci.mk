@@ -36,7 +36,7 @@ ci-signoff-bench:
 	  --only lock,design,bench,coverage,mutants,placement,goals --out $(CI_DIR)/signoff-bench
 
 ci-script-selftests:
-	$(MAKE) --no-print-directory bump-plan-check ir-judge-selftest eco-checks-selftest
+	$(MAKE) --no-print-directory bump-plan-check ir-judge-selftest eco-checks-selftest mutant-survivors-selftest
 
 ci-cases-check:
 	$(MAKE) --no-print-directory cases-check

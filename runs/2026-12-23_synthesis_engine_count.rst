@@ -36,5 +36,19 @@ reaches the fourth index). Taking such values as free for the netlist fixed
 it, and the proof then took 20 to 30 seconds for the synthesized and the
 placed netlist.
 
+Synthesis also warns (SV-276) about those reads, at ``rtl/xbar_request.sv``
+lines 159 (``backlog_bank[read_pointer]``), 165
+(``backlog_slot[read_pointer]``) and 166 (``backlog_index[read_pointer]``).
+The warning at line 159, without its closing hint::
+
+    Warning: [SV-276] rtl/xbar_request.sv:159: this read of g_port[0].backlog_bank can pass the end of [2:0]: simulation gives x there, the netlist any value, another synthesis another one
+
+The two-bit read pointer could address a fourth entry, but reset sets it to
+0 and it wraps from 2 back to 0, so no reachable state reads past the end and
+the RTL is left as it is. ``make mutant-survivors`` checks in every
+four-state bench run that the read and write pointers of all eight ports stay
+within 0 to 2 after reset. The ten runs took 3,370,272 samples with none out
+of range, and the check was seen to fail on a read pointer forced to 3.
+
 Not checked in this run: slack after placement, and the crossings on a
 netlist with scan.

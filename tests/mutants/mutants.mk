@@ -13,11 +13,23 @@ mutant-proofs:
 
 # Survivors 2 and 14 are not proved (tests/mutants/survivors.rst). Run every bench run in the
 # four-state simulator with survivor_monitor beside it, and check that no refill starts without a
-# fetch (survivor 2) and that the arbiter never evaluates or resolves within two cycles of a list
-# write in the set it arbitrates (survivor 14).
+# fetch (survivor 2), that the arbiter never evaluates or resolves within two cycles of a list
+# write in the set it arbitrates (survivor 14), and that every replay backlog pointer stays within
+# the backlog. A run without a pointer sample fails.
 SURVIVOR_BUILD ?= build/mutants/survivors
+SURVIVOR_PASS = awk '{ exit !(NF == 21 && $$5 == 0 && $$11 >= 3 && $$13 >= 3 \
+  && $$18 == "pointer_samples" && $$19 > 0 && $$20 == "pointer_violations" && $$21 == 0) }'
 
-.PHONY: mutant-survivors
+# one bench run with the monitor: $(1) extra tops, $(2) files, $(3) plusargs, $(4) log
+define survivor_run
+	status=0; \
+	$(call SIM_BENCH,$(BENCH_TOP) --top survivor_monitor $(1),$(2)) $(BENCH_SIM_STOP) $(3) +period_ns=$(BENCH_PERIOD) > $(4) 2>&1 || status=$$?; \
+	line=$$(grep '^MONITOR ' $(4) || true); \
+	if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(4) && echo "$$line" | $(SURVIVOR_PASS); then verdict=PASS; \
+	else verdict=FAIL; fi
+endef
+
+.PHONY: mutant-survivors mutant-survivors-selftest
 mutant-survivors: $(BENCH_BUILD)/files.f $(BENCH_BUILD)/runs.txt
 	@mkdir -p $(SURVIVOR_BUILD)
 	@printf '%s\n' $$(cat $(BENCH_BUILD)/files.f) tests/mutants/survivor_monitor.sv > $(SURVIVOR_BUILD)/files.f
@@ -25,12 +37,34 @@ mutant-survivors: $(BENCH_BUILD)/files.f $(BENCH_BUILD)/runs.txt
 	while read -r args; do \
 	  name=$$(echo "$$args" | sed 's/+//g; s/ /,/g'); \
 	  log=$(SURVIVOR_BUILD)/$$name.log; \
-	  status=0; \
-	  $(call SIM_BENCH,$(BENCH_TOP) --top survivor_monitor,$(SURVIVOR_BUILD)/files.f) $(BENCH_SIM_STOP) $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1 || status=$$?; \
-	  line=$$(grep '^MONITOR' $$log || true); \
-	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log \
-	     && echo "$$line" | awk '{ exit !($$5 == 0 && $$11 >= 3 && $$13 >= 3) }'; then verdict=PASS; \
-	  else verdict=FAIL; failed=$$((failed + 1)); fi; \
+	  $(call survivor_run,,$(SURVIVOR_BUILD)/files.f,$$args,$$log); \
+	  [ $$verdict = PASS ] || failed=$$((failed + 1)); \
 	  printf '%-28s %s  %s\n' "$$name" $$verdict "$$line"; \
 	done < $(BENCH_BUILD)/runs.txt; \
+	echo "$$failed runs failed"; \
 	test $$failed -eq 0
+
+# Run one short bench run with pointer_fault as a third top, which forces a backlog read pointer to
+# 3. The self-test passes only when the monitor counts violations and the run fails.
+SURVIVOR_SELFTEST_BUILD ?= build/mutants/survivors-selftest
+SURVIVOR_SELFTEST_RUN ?= +test=framing +seed=5
+
+mutant-survivors-selftest: $(BENCH_BUILD)/files.f $(BENCH_BUILD)/runs.txt
+	@mkdir -p $(SURVIVOR_SELFTEST_BUILD)
+	@printf '%s\n' $$(cat $(BENCH_BUILD)/files.f) tests/mutants/survivor_monitor.sv tests/mutants/pointer_fault.sv \
+	  > $(SURVIVOR_SELFTEST_BUILD)/files.f
+	@args=$$(grep -x -- '$(SURVIVOR_SELFTEST_RUN)' $(BENCH_BUILD)/runs.txt || true); \
+	if [ -z "$$args" ]; then echo "mutant-survivors-selftest: no run '$(SURVIVOR_SELFTEST_RUN)' in $(BENCH_BUILD)/runs.txt"; exit 1; fi; \
+	log=$(SURVIVOR_SELFTEST_BUILD)/pointer_fault.log; \
+	echo "mutant-survivors-selftest: $$args with read_pointer of port 0 forced to 3"; \
+	$(call survivor_run,--top pointer_fault,$(SURVIVOR_SELFTEST_BUILD)/files.f,$$args,$$log); \
+	grep '^pointer' $$log | head -3; \
+	echo "$$line"; \
+	violations=$$(echo "$$line" | awk '$$20 == "pointer_violations" { print $$21 }'); \
+	if echo "$$line" | $(SURVIVOR_PASS); then monitor=PASS; else monitor=FAIL; fi; \
+	if [ $$verdict = FAIL ] && [ $$monitor = FAIL ] && [ "$${violations:-0}" -gt 0 ]; then \
+	  echo "mutant-survivors-selftest: run FAIL, monitor line FAIL with $$violations pointer violations, as expected"; \
+	else \
+	  echo "mutant-survivors-selftest: WRONG, run $$verdict, monitor line $$monitor with '$$violations' pointer violations, expected FAIL with some"; \
+	  exit 1; \
+	fi

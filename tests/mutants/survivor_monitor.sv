@@ -12,9 +12,14 @@
 // edge right after a list write differs, so the mutant shows only if the arbiter evaluates (or
 // resolves, which reads the engine's prop_fields directly) within two cycles of a write to a list of
 // the set under arbitration. The monitor gives the smallest such distance.
+//
+// Backlog pointers: the three-entry replay backlog of every request port is read at read_pointer, and
+// synthesis warns that a two-bit index can pass its end. The monitor counts every sample of the read
+// and write pointers after reset, and every sample that is unknown or above 2.
 module survivor_monitor;
 
   localparam int ENGINES = 8;
+  localparam int BACKLOG_DEPTH = hirta_pkg::QUEUE_DEPTH - 1;
 
   longint cycle = 0;
   longint last_write [ENGINES][2];
@@ -26,6 +31,9 @@ module survivor_monitor;
   int resolves = 0;
   int list_writes = 0;
   int list_refill_writes = 0;
+  int pointer_samples = 0;
+  int pointer_violations = 0;
+  bit crossbar_reset_seen = 1'b0;
 
   initial begin
     for (int e = 0; e < ENGINES; e++) begin
@@ -79,14 +87,40 @@ module survivor_monitor;
     end
   end
 
+  // The bench drives its inputs for a while before the first reset, when the pointers are still
+  // unknown, so the check starts only once the crossbar has seen its reset.
+  always @(negedge hirta_mtm_tb.clk) begin
+    if (hirta_mtm_tb.dut.u_xbar_request.reset === 1'b1) crossbar_reset_seen = 1'b1;
+  end
+
+  // check both backlog pointers of every request port
+  for (genvar gp = 0; gp < ENGINES; gp++) begin : g_port
+    always @(negedge hirta_mtm_tb.clk) begin
+      if (crossbar_reset_seen && hirta_mtm_tb.dut.u_xbar_request.reset === 1'b0) begin
+        check_pointer(gp, "read_pointer", hirta_mtm_tb.dut.u_xbar_request.g_port[gp].read_pointer);
+        check_pointer(gp, "write_pointer", hirta_mtm_tb.dut.u_xbar_request.g_port[gp].write_pointer);
+      end
+    end
+  end
+
+  // count one sample, and print the first few violations
+  function automatic void check_pointer(int port, string name, logic [31:0] value);
+    pointer_samples++;
+    if ($isunknown(value) || value >= BACKLOG_DEPTH) begin
+      pointer_violations++;
+      if (pointer_violations <= 5)
+        $display("pointer out of range: cycle %0d port %0d %s %0d", cycle, port, name, value);
+    end
+  endfunction
+
   // Every signal is sampled at the falling edge, in the middle of its cycle, so the order of the
   // blocks at the rising edge does not matter.
   always @(posedge hirta_mtm_tb.clk) cycle++;
 
   final begin
-    $display("MONITOR refills %0d empty_refills %0d evaluates %0d resolves %0d min_evaluate_gap %0d min_resolve_gap %0d list_3_1_1_writes %0d refill_writes %0d",
+    $display("MONITOR refills %0d empty_refills %0d evaluates %0d resolves %0d min_evaluate_gap %0d min_resolve_gap %0d list_3_1_1_writes %0d refill_writes %0d pointer_samples %0d pointer_violations %0d",
              refills, empty_refills, evaluates, resolves, min_evaluate_gap, min_resolve_gap, list_writes,
-             list_refill_writes);
+             list_refill_writes, pointer_samples, pointer_violations);
   end
 
 endmodule
