@@ -12,6 +12,7 @@ hirta_mtm,exceptions,22
 hirta_mtm,hold_slack_ns,0.009326
 hirta_mtm,max_delays_ns,0.8696
 hirta_mtm,period_ns,0.909
+hirta_mtm,power_mw,123.701
 hirta_mtm,setup_slack_ns,0.07151
 hirta_mtm,synth_cells,97346
 hirta_mtm,timed_endpoints,115085
@@ -29,6 +30,7 @@ hirta_mtm_eco,exceptions,22
 hirta_mtm_eco,hold_slack_ns,0.009326
 hirta_mtm_eco,max_delays_ns,0.8696
 hirta_mtm_eco,period_ns,0.8696
+hirta_mtm_eco,power_mw,129.251
 hirta_mtm_eco,setup_slack_ns,0.043183
 hirta_mtm_eco,synth_cells,97346
 hirta_mtm_eco,timed_endpoints,115085

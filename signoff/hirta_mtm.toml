@@ -15,3 +15,9 @@ sdc = ["constraints/hirta_mtm_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/hirta_mtm_shift.sdc"]
+
+# power at the workload, with the bench at the 1.10 GHz clock
+[power]
+workload = "test=workload,seed=1"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

@@ -60,8 +60,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and the 16 chains are stitched by location after global placement"
-
-[power]
-workload = "test=workload,seed=1"
-from_ns = "workload_start_ns"
-to_ns = "workload_end_ns"

@@ -15,6 +15,12 @@ name = "func"
 sdc = ["constraints/hirta_mtm_func.sdc"]
 vars = { clk_period_ps = "869.6" }
 
+# power at the workload, with the bench at the 1.15 GHz clock
+[power]
+workload = "test=workload,seed=1 +period_ns=0.8696"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
 [[mode]]
 name = "shift"
 sdc = ["constraints/hirta_mtm_shift.sdc"]
