@@ -7,10 +7,11 @@ set report_dir $::env(ECO_REPORTS)
 set tag $::env(ECO_TAG)
 file mkdir $report_dir
 
-# read both corners and the extracted parasitics of each
-define_corners slow fast
+# read the three corners and the extracted parasitics of each
+define_corners slow typ fast
 foreach lib $slow_libs {
   read_liberty -corner slow $lib
+  read_liberty -corner typ [string map {_SS_ _TT_} $lib]
   read_liberty -corner fast [string map {_SS_ _FF_} $lib]
 }
 read_db $::env(ECO_DB)
@@ -22,8 +23,9 @@ set_mode shift
 read_sdc $::env(LAYOUT_SHIFT_SDC)
 define_scene shift_slow -mode shift -liberty [lmap lib $slow_libs {set lib}]
 define_scene shift_fast -mode shift -liberty [lmap lib $slow_libs {string map {_SS_ _FF_} $lib}]
+define_scene shift_typ -mode shift -liberty [lmap lib $slow_libs {string map {_SS_ _TT_} $lib}]
 set_mode func
-set scenes {slow fast shift_slow shift_fast}
+set scenes {slow typ fast shift_slow shift_typ shift_fast}
 foreach scene $scenes {
   read_spef -corner $scene $::env(ECO_SPEF)
 }
