@@ -9,6 +9,7 @@ BUILD := build
 include tools/tools.mk
 include flow/synth.mk
 include flow/layout.mk
+include eco/grade1250.mk
 include flow/views.mk
 include eco/eco.mk
 include flow/ci.mk
@@ -22,4 +23,4 @@ include model/model.mk
 
 .PHONY: help
 help:
-	@echo "make cases | bench | bench-sim | unit | scan-shift | reset-x | synth | equiv | floorplan | place | picture | model | ci | signoff"
+	@echo "make cases | bench | bench-sim | unit | scan-shift | reset-x | synth | equiv | floorplan | place | picture | model | eco | eco1250 | views | ci | signoff"

@@ -71,3 +71,38 @@ close $summary
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew capacitance fanout} \
   > $report_dir/${tag}_paths.rpt
 puts [exec cat $report_dir/${tag}_summary.txt]
+
+# List the failing setup ends of the slow corner, each with its capture clock and the data-path cells of
+# its worst path by threshold flavour, and count the distinct cells that a fix could touch.
+set listing [open $report_dir/${tag}_failing_slow.txt w]
+puts $listing [format "%-64s %8s %-10s %6s %6s %6s %6s" endpoint "slack ps" clock cells R L SL]
+set path_cells [dict create]
+foreach path [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 100000 -endpoint_path_count 1 \
+  -scenes slow] {
+  set counts [dict create R 0 L 0 SL 0]
+  set cells 0
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} continue
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    incr cells
+    dict set path_cells [get_full_name $cell] $master
+    if {[regexp {_ASAP7_75t_(R|L|SL)$} $master -> flavour]} {
+      dict incr counts $flavour
+    }
+  }
+  puts $listing [format "%-64s %8.1f %-10s %6d %6d %6d %6d" [get_full_name [get_property $path endpoint]] \
+    [expr {1e12 * [$path slack]}] [get_name [get_property $path endpoint_clock]] $cells \
+    [dict get $counts R] [dict get $counts L] [dict get $counts SL]]
+}
+set flavours [dict create R 0 L 0 SL 0 other 0]
+dict for {name master} $path_cells {
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} $master -> flavour]} {
+    dict incr flavours $flavour
+  } else {
+    dict incr flavours other
+  }
+}
+puts $listing "distinct cells on the failing paths: [dict size $path_cells] ($flavours)"
+close $listing

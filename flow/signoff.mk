@@ -5,26 +5,41 @@ OWN_CHECKS := scan-shift-final reset-x clock-report slvt-share setup-headroom ch
 
 .PHONY: signoff signoff-tool signoff-own $(addprefix own-,$(OWN_CHECKS))
 
-# Rebuild both revisions to GDS, then run the sign-off command on each, every
-# own check, the mutant proofs and the survivors' check, and build the views, even after a failure,
-# so that one run lists all misses. The two sign-off runs and the proofs go
-# side by side, each with its log in the sign-off folder.
-signoff: final eco
+# Rebuild the three revisions to GDS, then run the sign-off command on each, every own check, the mutant proofs
+# and the survivors' check, and build the views, even after a failure, so that one run lists all misses. Two
+# sign-off runs go side by side at most, since three do not fit in memory, and the third starts when one ends.
+# Each run and the proofs keep their log in the sign-off folder.
+SIGNOFF_REVISIONS := base eco 1250
+
+signoff: final eco eco1250
 	@mkdir -p $(BUILD)/signoff
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-tool > $(BUILD)/signoff/base.log 2>&1 & base=$$!; \
-	$(MAKE) --no-print-directory signoff-eco-tool > $(BUILD)/signoff/eco.log 2>&1 & eco=$$!; \
+	$(MAKE) --no-print-directory -k -j 2 $(SIGNOFF_REVISIONS:%=signoff-run-%) > $(BUILD)/signoff/runs.log 2>&1 & runs=$$!; \
 	$(MAKE) --no-print-directory mutant-proofs mutant-survivors > $(BUILD)/signoff/mutants.log 2>&1 & proofs=$$!; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
 	$(MAKE) --no-print-directory signoff-eco-own || status=1; \
-	$(MAKE) --no-print-directory eco-round0 eco-timing || status=1; \
+	$(MAKE) --no-print-directory signoff-1250-own || status=1; \
+	$(MAKE) --no-print-directory eco-round0 eco-timing eco1250-round0 eco1250-timing || status=1; \
 	$(MAKE) --no-print-directory views views-check || status=1; \
-	for job in base eco mutants; do \
-	  case $$job in base) pid=$$base;; eco) pid=$$eco;; *) pid=$$proofs;; esac; \
-	  if wait $$pid; then echo "signoff: $$job passed"; else status=1; echo "signoff: $$job FAILED"; fi; \
+	wait $$runs || status=1; \
+	for job in $(SIGNOFF_REVISIONS); do \
+	  echo "signoff: $$job $$(tail -n 1 $(BUILD)/signoff/$$job.log)"; \
 	  tail -n 40 $(BUILD)/signoff/$$job.log; \
 	done; \
+	if wait $$proofs; then echo "signoff: mutants passed"; else status=1; echo "signoff: mutants FAILED"; fi; \
+	tail -n 40 $(BUILD)/signoff/mutants.log; \
 	exit $$status
+
+# one sign-off run a revision, with its log
+.PHONY: $(SIGNOFF_REVISIONS:%=signoff-run-%)
+signoff-run-base:
+	$(MAKE) --no-print-directory signoff-tool > $(BUILD)/signoff/base.log 2>&1
+
+signoff-run-eco:
+	$(MAKE) --no-print-directory signoff-eco-tool > $(BUILD)/signoff/eco.log 2>&1
+
+signoff-run-1250:
+	$(MAKE) --no-print-directory signoff-1250-tool > $(BUILD)/signoff/1250.log 2>&1
 
 signoff-tool:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)

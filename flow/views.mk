@@ -1,7 +1,7 @@
 # Hand-off views
 
 VIEWS_DIR ?= $(BUILD)/views
-VIEWS_REVISIONS ?= base eco
+VIEWS_REVISIONS ?= base eco 1250
 VIEWS_CORNERS := slow typical fast
 VIEWS_MODES := func shift
 VIEWS_UNDRIVEN_SDC := $(VIEWS_DIR)/sdc/$(TOP)_func_undriven.sdc
@@ -20,6 +20,12 @@ VIEWS_ECO_DIR ?= $(BUILD)/eco
 VIEWS_ECO_STAGE ?= 6_eco
 VIEWS_ECO_PERIOD ?= 869.6
 VIEWS_ECO_OUT ?= $(VIEWS_DIR)/eco
+
+# 1.25 GHz speed grade, the last ECO round
+VIEWS_1250_DIR ?= $(GRADE_DIR)
+VIEWS_1250_STAGE ?= $(notdir $(GRADE_FINAL))
+VIEWS_1250_PERIOD ?= $(GRADE_PERIOD_PS)
+VIEWS_1250_OUT ?= $(VIEWS_DIR)/1250
 
 .PHONY: views views-check
 
@@ -119,3 +125,4 @@ endef
 
 $(eval $(call views_revision,base,BASE))
 $(eval $(call views_revision,eco,ECO))
+$(eval $(call views_revision,1250,1250))
