@@ -251,40 +251,38 @@ VSS   48.796, 98.796, 148.796, 198.796,       54.3, 104.3, 154.3
       248.796
 ====  ======================================  ======================
 
-``make ir-check`` on the layout of commit 4c9967c gave the base figures below.
-It computes the drop at the typical corner (0.70 V, 25 C) from these sites,
-with each pad feeding every M9 strap of its rail under it at three points. The
-cell power is the static timer's, propagated from a toggle rate of 0.1 at the
-data inputs with ``scan_en``, ``scan_mode`` and both resets held, not the
-activity of the workload run. The SRAM macros draw what their models give (the
-clock-pin energy of each edge), and nothing is added for them. The ECO figures
-come from ``make eco-ir``, the same check on the ECO database with ``clk`` at
-869.6 ps.
+The sign-off command gave the figures below (runs so-pir-base and so-pir-eco,
+on the layouts of commit 4c9967c). Power is taken at the typical corner
+(0.70 V, 25 C) over the workload window of the testbench, run at each
+revision's own clock, and the drop of each rail is solved from the feed points
+of the bump plan. The SRAM macros draw what their models give (the clock-pin
+energy of each edge), and nothing is added for them.
 
-========================  =============  =============
+========================  =============  ===============
 Power, typical corner     Base, 909 ps   ECO, 869.6 ps
-========================  =============  =============
-SRAM macros               73.2 mW        76.4 mW
-sequential cells          46.5 mW        48.6 mW
-combinational cells       31.3 mW        32.7 mW
-clock tree                12.5 mW        13.0 mW
-total                     163 mW         171 mW
+========================  =============  ===============
+SRAM macros               73.8 mW        77.1 mW
+registers                 30.5 mW        31.9 mW
+other logic               7.1 mW         7.5 mW
+clock network             12.3 mW        12.9 mW
+total                     123.7 mW       129.3 mW
 of which leakage          2.2 mW         2.2 mW
-========================  =============  =============
+========================  =============  ===============
 
 =========  ====================  ====================  ==============
 Rail       Base, 909 ps          ECO, 869.6 ps         Limit
 =========  ====================  ====================  ==============
-VDD        18.3 mV (2.62%)       19.2 mV (2.74%)       21 mV (3%)
-VSS        16.4 mV (2.35%)       17.2 mV (2.45%)       21 mV (3%)
+VDD        16.8 mV (2.40%)       17.6 mV (2.51%)       21 mV (3%)
+VSS        16.8 mV (2.40%)       17.6 mV (2.51%)       21 mV (3%)
 =========  ====================  ====================  ==============
 
-The worst VDD point is at a clock buffer at (70.5, 153.6) um and the worst VSS
-point at one at (70.4, 13.0) um, in both revisions. The power and the drop are
-estimates, because the SRAM power comes from the kit's abstract models. The
-sign-off command's own power and drop checks did not run on this database. It
-refuses a macro power of zero, and its run on the base (``so-power``) ended
-with both checks open and no power figure.
+The worst VDD point is at a supply pin of bank 2's SRAM at (105.1, 92.5) um,
+and the worst VSS point on the south edge at (70.5, 13.0) um, in both
+revisions. The power and the drop are estimates, because the SRAM power comes
+from the kit's abstract models. For a budget that does not rest on one
+workload, ``make ir-check`` gives the drop with a toggle rate of 0.1 at every
+data input, which loads the logic about twice as heavily (163 mW at 909 ps):
+VDD 2.62% and VSS 2.35% for the base, 2.74% and 2.45% at 869.6 ps.
 
 Hand-off views
 --------------

@@ -88,8 +88,8 @@ bump-plan-check:
 	python3 scripts/bump_plan.py --toml signoff/$(TOP)_sources.toml --check
 
 # Static drop of each rail from the bump plan, at the typical corner, with the power that the timer propagates from
-# a toggle rate at the inputs. It stands in for the sign-off command's drop check, which refuses the limits' macro
-# power of zero.
+# a toggle rate at the inputs. It gives the drop for an activity that does not rest on one workload run, which loads
+# the logic about twice as heavily as the workload that the sign-off command's drop check uses.
 IR_DB ?= $(LAYOUT_DIR)/5_final.odb
 IR_SPEF ?= $(LAYOUT_DIR)/5_final.spef
 IR_OUT ?= $(LAYOUT_DIR)/ir

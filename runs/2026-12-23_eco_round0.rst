@@ -44,8 +44,9 @@ AND2 cell swapped for an OR2 (run eco-equiv-bad).
 
 What stays open: the sign-off command's ``frozen`` check refuses a start
 database that equals the final one ("frozen.start is the final layout
-itself"), so the row stays in ``signoff/pending`` with a reason that starts
-with 'tool:', and eco-touched and eco-equiv stand in. The path of
+itself"), so the row stays in the list of open items (``tb/pending``, since
+the locked bench holds it) with a reason that starts with 'tool:', and
+eco-touched and eco-equiv stand in. The path of
 ``eco/eco.tcl`` that applies round scripts (incremental global routing,
 detailed routing, fill) has not run on this design, since no round was
 needed.

@@ -9,8 +9,11 @@ the sign-off command stops before either check::
     error run: power.macro_mw: fakeram7_256x32 must be a macro of the layout, with a power above zero
 
 The power and ir rows therefore stay open with a reason that starts with
-'tool:' (signoff 1.6d still refuses it, run so-power). ``make ir-check``
-stands in. It reads the final database at the typical corner with the
+'tool:' (signoff 1.6d still refuses it, run so-power). The fault was in
+the limits, since the setting is optional and adds power to each macro, and
+0 is no valid value. The limits now leave it out, and the command's power
+and ir checks pass on both revisions (:doc:`2026-12-23_signoff_power_drop`),
+so the rows are gone. Until then ``make ir-check`` stood in. It reads the final database at the typical corner with the
 extracted parasitics, takes the STA power of the final netlist with a
 toggle rate of 0.1 on the data inputs (163 mW, of which the macros draw
 73.2 mW), feeds each rail at its bump sites from the bump plan, and judges
@@ -44,6 +47,6 @@ broke the connectivity of the grid, and was not kept. ir-5 is the grid of commit
 come from the layouts of ``85d3bff`` and ``4c9967c`` (run own-2). The ECO
 database, which is the base written again, gives the same drop.
 
-What was not run: the sign-off command's own drop analysis on any layout with
-the locked macro setting. Electromigration is not checked, because the kit
+What was not run here: the sign-off command's own drop analysis, which the
+power and drop record gives. Electromigration is not checked, because the kit
 gives no current limits.

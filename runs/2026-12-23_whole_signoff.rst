@@ -47,12 +47,14 @@ read +31.9 ps, so the flow's figure is the more pessimistic of the two.
 Open items
 ----------
 
-- power and ir (both configurations) stop at the locked macro power of 0,
-  which the command refuses. ``make ir-check`` stands in.
+- power and ir (both configurations) stopped at the macro power of 0 that
+  the limits then held, which the command refuses. That was a fault of the
+  limits, which now leave the macro power out, and both checks pass since
+  (:doc:`2026-12-23_signoff_power_drop`). ``make ir-check`` stood in.
 - frozen (ECO) stops because the ECO database equals its start.
 
-The drop record gives the figures of the stand-in, and the ECO record those
-of the ECO's own checks. The deck ran on 107 of the die's 532 windows, as the
+The drop record gives the figures of ``make ir-check``, and the ECO record
+those of the ECO's own checks. The deck ran on 107 of the die's 532 windows, as the
 command samples them, and 61,691 markers in 14 rules that stock blocks break
 too were not judged.
 

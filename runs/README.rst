@@ -172,3 +172,21 @@ sign-off. Area is the design area that the tool reports (synthesis: standard cel
      - 0 (deck)
      - 22,299
      - :doc:`2026-12-23_whole_signoff`
+   * - so-pir-base, so-pir-eco
+     - sign-off power and ir
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`2026-12-23_signoff_power_drop`
+   * - release-1.0.1
+     - make signoff, both revisions
+     - +71.5 / +43.2 (sign-off)
+     - 0
+     - +9.3 (sign-off)
+     - 0
+     - 0 (deck)
+     - 22,299
+     - :doc:`2026-12-23_release_1_0_1`
