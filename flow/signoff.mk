@@ -32,8 +32,9 @@ signoff: final eco eco1250
 
 # one sign-off run a revision, with its log
 .PHONY: $(SIGNOFF_REVISIONS:%=signoff-run-%)
+# The base is released, so its run applies the release bars, under which nothing may be open.
 signoff-run-base:
-	$(MAKE) --no-print-directory signoff-tool > $(BUILD)/signoff/base.log 2>&1
+	$(MAKE) --no-print-directory signoff-tool SIGNOFF_FLAGS=--release > $(BUILD)/signoff/base.log 2>&1
 
 signoff-run-eco:
 	$(MAKE) --no-print-directory signoff-eco-tool > $(BUILD)/signoff/eco.log 2>&1
@@ -41,8 +42,10 @@ signoff-run-eco:
 signoff-run-1250:
 	$(MAKE) --no-print-directory signoff-1250-tool > $(BUILD)/signoff/1250.log 2>&1
 
+SIGNOFF_FLAGS ?=
+
 signoff-tool:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 
 signoff-own:
 	@mkdir -p $(BUILD)/signoff/own

@@ -17,6 +17,10 @@ hirta_mtm,setup_slack_ns,0.07151
 hirta_mtm,synth_cells,97346
 hirta_mtm,timed_endpoints,115085
 hirta_mtm,wire_length_um,914456
+hirta_mtm_1250,hold_slack_ns,0.009326
+hirta_mtm_1250,period_ns,0.8
+hirta_mtm_1250,power_mw,140.329
+hirta_mtm_1250,setup_slack_ns,0.008529
 hirta_mtm_eco,bench_event_interval_cycles,20
 hirta_mtm_eco,bench_latency_cycles,30
 hirta_mtm_eco,bench_random_interval_cycles,32.93
