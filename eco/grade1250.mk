@@ -16,14 +16,14 @@ eco1250: $(GRADE_FINAL).gds
 # One round: $(1) its name, $(2) the database it starts from (without the extension).
 define grade_round
 $(GRADE_DIR)/$(1).sha256: $(2).odb FORCE
-	$$(call layout_hash,$(2).def $(2).spef $(LAYOUT_SDC) flow/config.tcl eco/round.tcl eco/grade1250/$(1).tcl,$$(PNR) $$(GRADE_ENV))
+	$$(call layout_hash,$(2).def $(2).spef $(LAYOUT_SDC) flow/config.tcl eco/run_round.tcl eco/grade1250/$(1).tcl,$$(PNR) $$(GRADE_ENV))
 
 $(GRADE_DIR)/$(1).odb: $(GRADE_DIR)/$(1).sha256
 	@echo "eco1250: $(1) on $(2)"
 	@mkdir -p $(GRADE_REPORTS)
 	@rm -f $$@ $(GRADE_DIR)/$(1).def $(GRADE_DIR)/$(1).v $(GRADE_DIR)/$(1).spef
 	$$(GRADE_ENV) ECO_IN_DB=$(2).odb ECO_IN_SPEF=$(2).spef ECO_ROUND=eco/grade1250/$(1).tcl ECO_OUT=$(GRADE_DIR)/$(1) \
-	  $$(PNR) $$(PNR_LOG) $(GRADE_DIR)/$(1).log eco/round.tcl
+	  $$(PNR) $$(PNR_LOG) $(GRADE_DIR)/$(1).log eco/run_round.tcl
 	@test -s $$@
 
 $(GRADE_DIR)/$(1).def $(GRADE_DIR)/$(1).v $(GRADE_DIR)/$(1).spef: $(GRADE_DIR)/$(1).odb
