@@ -17,10 +17,24 @@ hirta_mtm,setup_slack_ns,0.07151
 hirta_mtm,synth_cells,97346
 hirta_mtm,timed_endpoints,115085
 hirta_mtm,wire_length_um,914456
+hirta_mtm_1250,bench_event_interval_cycles,20
+hirta_mtm_1250,bench_latency_cycles,30
+hirta_mtm_1250,bench_random_interval_cycles,32.93
+hirta_mtm_1250,bench_workload_end_ns,1369.4
+hirta_mtm_1250,bench_workload_start_ns,580.6
+hirta_mtm_1250,cell_area_um2,17242.8
+hirta_mtm_1250,core_area_um2,48095.8
+hirta_mtm_1250,die_area_um2,50047.9
+hirta_mtm_1250,excepted_endpoints,366
+hirta_mtm_1250,exceptions,22
 hirta_mtm_1250,hold_slack_ns,0.009326
+hirta_mtm_1250,max_delays_ns,0.8696
 hirta_mtm_1250,period_ns,0.8
 hirta_mtm_1250,power_mw,140.329
 hirta_mtm_1250,setup_slack_ns,0.008529
+hirta_mtm_1250,synth_cells,97346
+hirta_mtm_1250,timed_endpoints,115085
+hirta_mtm_1250,wire_length_um,914456
 hirta_mtm_eco,bench_event_interval_cycles,20
 hirta_mtm_eco,bench_latency_cycles,30
 hirta_mtm_eco,bench_random_interval_cycles,32.93
