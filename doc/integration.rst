@@ -9,8 +9,9 @@ what you need to place it at the top, bring it up and run it.
 Revisions
 ---------
 
-Two databases are delivered. First silicon uses the base, and the ECO revision
-is for the next stepping of the track-finder link.
+Three databases are delivered. First silicon uses the base, the ECO revision
+is for the next stepping of the track-finder link, and the speed grade is a
+third revision of the same base at 1.25 GHz.
 
 ==========  ===================  ==========================  ==========================
 Revision    ``clk``              Database                    Made by
@@ -18,6 +19,8 @@ Revision    ``clk``              Database                    Made by
 base        1.10 GHz (909 ps)    ``build/layout/5_final.*``  ``make final`` at commit
                                                              4c9967c
 ECO         1.15 GHz (869.6 ps)  ``build/eco/6_eco.*``       ``make eco`` on the base
+1.25 GHz    1.25 GHz (800 ps)    ``build/eco1250/``          ``make eco1250`` on the
+                                 ``round1_vt_swap.*``        base
 ==========  ===================  ==========================  ==========================
 
 Round 0 of the ECO (``make eco-round0``) timed the base at 869.6 ps with its
@@ -27,23 +30,32 @@ SPEF and GDS are byte for byte those of the base. Both revisions therefore have
 the same placement, wiring, clock tree and pins, and differ only in the period
 that their constraints and views carry.
 
+The speed grade's round 1 swapped 274 data-path cells (0.25% of the
+instances) to the next faster threshold flavour. A swap keeps the cell's size,
+pins and place, so the speed grade has the base's placement, wiring, clock
+tree and pins too. Its netlist, DEF, SPEF and GDS differ from the base's only
+in the masters of those cells.
+
 ===========================  =========  ========  ===============================
 Database and period          Setup      Hold      Run
 ===========================  =========  ========  ===============================
 base at 909 ps               +67.1 ps   +8.58 ps  final stage of ``make final``
 base at 869.6 ps             +31.9 ps   +8.6 ps   ``make eco-round0``
+base at 800 ps               -37.7 ps   +8.6 ps   ``make eco1250-round0``
+speed grade at 800 ps        +4.1 ps    +8.6 ps   ``make eco1250-timing``
 ===========================  =========  ========  ===============================
 
 Setup is the worst slack of the functional mode at the slow corner, and hold the
 worst over both modes at the slow and fast corners. Both runs use the extracted
-parasitics, the 5% derates and the driving cell of the constraints.
+parasitics, the 5% derates and the driving cell of the constraints. The
+speed grade's rounds are recorded in ``runs/2026-12-23_grade1250_rounds.rst``.
 
 Clocks
 ------
 
 ``clk`` is the correlator clock that the block shares with the track-finder
-link and the sorter. It runs at 1.10 GHz with the base database and at
-1.15 GHz with the ECO database. ``pclk`` is the 100 MHz clock of the control
+link and the sorter. It runs at 1.10 GHz with the base database, at
+1.15 GHz with the ECO database and at 1.25 GHz with the speed grade. ``pclk`` is the 100 MHz clock of the control
 bus and has no phase relation to ``clk``. Both arrive on the north edge near
 the middle.
 
@@ -53,7 +65,8 @@ insertion delay against the track-finder link and the sorter, because every
 ``clk`` port budget counts from the mean clock arrival at the block's
 registers. ``pclk`` needs no balancing.
 
-The clock tree is frozen, so both revisions have the same insertion delay. The
+The clock tree is frozen, so the three revisions have the same insertion
+delay. The
 table gives it from two sources for the rising edge of ``clk``. The Liberty
 columns are the clock-tree arcs of the timing views at an input transition of
 0 ps, which a top-level timer adds to the block's arcs. The other columns are
@@ -79,23 +92,23 @@ at the typical corner and 125.7 to 163.0 ps at the fast corner. The rest, up to
 6 ps, comes from the derates. The report takes the mean of the early and late
 arrivals, where the Liberty arcs divide each by its own 5% derate. The earliest
 sink at every corner is the clock pin of engine 5's table, and the latest is a
-flop. The report on the ECO database (``CLOCK_DB=build/eco/6_eco.odb``) gave
-the same figures.
+flop. The report on the ECO database (``CLOCK_DB=build/eco/6_eco.odb``) and on
+the speed grade's (``make eco1250-clock``) gave the same figures.
 
-The timing views give these minimum periods. The views of the two revisions
-are the same to 0.0001 ps.
+The timing views give these minimum periods. The views of the base and the
+ECO revision are the same to 0.0001 ps, and ``pclk`` is the same in all three.
 
-=======  =======================  ========================
-Corner   ``clk`` minimum period   ``pclk`` minimum period
-=======  =======================  ========================
-slow     837.7 ps                 1,325.9 ps
-typical  665.7 ps                 979.3 ps
-fast     578.6 ps                 785.8 ps
-=======  =======================  ========================
+=======  ======================  ======================  ========================
+Corner   ``clk``, base and ECO   ``clk``, 1.25 GHz       ``pclk``
+=======  ======================  ======================  ========================
+slow     837.7 ps                795.9 ps                1,325.9 ps
+typical  665.7 ps                642.8 ps                979.3 ps
+fast     578.6 ps                564.9 ps                785.8 ps
+=======  ======================  ======================  ========================
 
-At the slow corner ``clk`` thus has 71.3 ps of margin at 909 ps and 31.9 ps at
-869.6 ps, which are the worst setup slacks that the sessions writing the slow
-views report.
+At the slow corner ``clk`` thus has 71.3 ps of margin at 909 ps, 31.9 ps at
+869.6 ps and 4.1 ps for the speed grade at 800 ps, which are the worst setup
+slacks that the sessions writing the slow views report.
 
 In scan shift both clocks run at 10 ns with ``scan_en`` and ``scan_mode`` at 1.
 In functional use tie both to 0. Chains 0 to 14 shift on ``clk`` and chain 15
@@ -169,13 +182,13 @@ of the stop sequence. Let the streams finish the open events, wait for
 Floorplan and pins
 ------------------
 
-The outline is 272.592 x 183.600 um in both revisions. The block uses signal
+The outline is 272.592 x 183.600 um in every revision. The block uses signal
 layers M1 to M7, and its supply mesh on M8 and M9 covers the whole outline.
 Route no top-level signal over it. The abstract blocks every layer from M1 to
 M9 over the whole outline, so the top connects only at the pins. The
 interfaces on each edge are given in :doc:`interface`.
 
-The pin map below was read from the LEF views that ``make views`` wrote. Both revisions have the same
+The pin map below was read from the LEF views that ``make views`` wrote. All three revisions have the same
 388 signal pins. Every pin shape is 0.24 um deep and 0.024 um wide, and the
 positions run along the edge from the south-west corner.
 
@@ -205,21 +218,22 @@ registers. Minimum delays are 0 ps at every port. The table gives the maximum
 input or output delay of the functional mode, as the SDC views of each
 revision carry it.
 
-=================================================================  ======  =====  =========  ========
-Ports                                                              Clock   Share  Base       ECO
-=================================================================  ======  =====  =========  ========
-``track_data``, ``track_valid``, ``track_last``                    clk     50%    454.5 ps   434.8 ps
-``track_ready``                                                    clk     50%    454.5 ps   434.8 ps
-``stub_data``, ``stub_valid``, ``stub_last``                       clk     40%    363.6 ps   347.8 ps
-``stub_ready``                                                     clk     40%    363.6 ps   347.8 ps
-``cand_data``, ``cand_valid``, ``cand_last``                       clk     45%    409.1 ps   391.3 ps
-``cand_ready``                                                     clk     45%    409.1 ps   391.3 ps
-``scan_en``, ``scan_mode``, ``scan_in`` and ``scan_out`` 0 to 14   clk     40%    363.6 ps   347.8 ps
-APB inputs and outputs, ``scan_in[15]``, ``scan_out[15]``          pclk    40%    4000 ps    4000 ps
-=================================================================  ======  =====  =========  ========
+=================================================================  ======  =====  =========  ========  ========
+Ports                                                              Clock   Share  Base       ECO       1.25 GHz
+=================================================================  ======  =====  =========  ========  ========
+``track_data``, ``track_valid``, ``track_last``                    clk     50%    454.5 ps   434.8 ps  400.0 ps
+``track_ready``                                                    clk     50%    454.5 ps   434.8 ps  400.0 ps
+``stub_data``, ``stub_valid``, ``stub_last``                       clk     40%    363.6 ps   347.8 ps  320.0 ps
+``stub_ready``                                                     clk     40%    363.6 ps   347.8 ps  320.0 ps
+``cand_data``, ``cand_valid``, ``cand_last``                       clk     45%    409.1 ps   391.3 ps  360.0 ps
+``cand_ready``                                                     clk     45%    409.1 ps   391.3 ps  360.0 ps
+``scan_en``, ``scan_mode``, ``scan_in`` and ``scan_out`` 0 to 14   clk     40%    363.6 ps   347.8 ps  320.0 ps
+APB inputs and outputs, ``scan_in[15]``, ``scan_out[15]``          pclk    40%    4000 ps    4000 ps   4000 ps
+=================================================================  ======  =====  =========  ========  ========
 
 ``rst_n`` and ``presetn`` carry no port delay. Each is bounded by a maximum
-delay of 869.6 ps from the pin, without clock latency, and has no hold check.
+delay of 869.6 ps from the pin, without clock latency, and has no hold check,
+in all three revisions.
 In the ``shift`` mode every port has 4000 ps (40% of 10 ns) outside, against
 ``clk`` or ``pclk`` as its chain requires. The SDC views name the register
 whose clock pin stands for the mean arrival
@@ -251,49 +265,50 @@ VSS   48.796, 98.796, 148.796, 198.796,       54.3, 104.3, 154.3
       248.796
 ====  ======================================  ======================
 
-The sign-off command gave the figures below (runs so-pir-base and so-pir-eco,
-on the layouts of commit 4c9967c). Power is taken at the typical corner
+The sign-off command gave the figures below (runs so-pir-base, so-pir-eco and
+so1250-pir, on the layouts of commit 4c9967c and the speed grade's round 1). Power is taken at the typical corner
 (0.70 V, 25 C) over the workload window of the testbench, run at each
 revision's own clock, and the drop of each rail is solved from the feed points
 of the bump plan. The SRAM macros draw what their models give (the clock-pin
 energy of each edge), and nothing is added for them.
 
-========================  =============  ===============
-Power, typical corner     Base, 909 ps   ECO, 869.6 ps
-========================  =============  ===============
-SRAM macros               73.8 mW        77.1 mW
-registers                 30.5 mW        31.9 mW
-other logic               7.1 mW         7.5 mW
-clock network             12.3 mW        12.9 mW
-total                     123.7 mW       129.3 mW
-of which leakage          2.2 mW         2.2 mW
-========================  =============  ===============
+========================  =============  ===============  ===============
+Power, typical corner     Base, 909 ps   ECO, 869.6 ps    1.25 GHz, 800 ps
+========================  =============  ===============  ===============
+SRAM macros               73.8 mW        77.1 mW          83.6 mW
+registers                 30.5 mW        31.9 mW          34.6 mW
+other logic               7.1 mW         7.5 mW           8.1 mW
+clock network             12.3 mW        12.9 mW          14.0 mW
+total                     123.7 mW       129.3 mW         140.3 mW
+of which leakage          2.2 mW         2.2 mW           2.2 mW
+========================  =============  ===============  ===============
 
-=========  ====================  ====================  ==============
-Rail       Base, 909 ps          ECO, 869.6 ps         Limit
-=========  ====================  ====================  ==============
-VDD        16.8 mV (2.40%)       17.6 mV (2.51%)       21 mV (3%)
-VSS        16.8 mV (2.40%)       17.6 mV (2.51%)       21 mV (3%)
-=========  ====================  ====================  ==============
+=========  ==================  ==================  ==================  ============
+Rail       Base, 909 ps        ECO, 869.6 ps       1.25 GHz, 800 ps    Limit
+=========  ==================  ==================  ==================  ============
+VDD        16.8 mV (2.40%)     17.6 mV (2.51%)     19.1 mV (2.73%)     21 mV (3%)
+VSS        16.8 mV (2.40%)     17.6 mV (2.51%)     19.1 mV (2.73%)     21 mV (3%)
+=========  ==================  ==================  ==================  ============
 
 The worst VDD point is at a supply pin of bank 2's SRAM at (105.1, 92.5) um,
-and the worst VSS point on the south edge at (70.5, 13.0) um, in both
+and the worst VSS point on the south edge at (70.5, 13.0) um, in all three
 revisions. The power and the drop are estimates, because the SRAM power comes
 from the kit's abstract models. For a budget that does not rest on one
 workload, ``make ir-check`` gives the drop with a toggle rate of 0.1 at every
 data input, which loads the logic about twice as heavily (163 mW at 909 ps):
-VDD 2.62% and VSS 2.35% for the base, 2.74% and 2.45% at 869.6 ps.
+VDD 2.62% and VSS 2.35% for the base, 2.74% and 2.45% at 869.6 ps, and
+2.97% and 2.66% for the speed grade at 800 ps (185 mW).
 
 Hand-off views
 --------------
 
-``make views`` writes the views of both revisions from their routed databases,
+``make views`` writes the views of the three revisions from their routed databases,
 and ``make views-check`` checks that each is complete, ends as its format
 requires and carries the block's 388 ports. The databases must exist first
-(``make final``, then ``make eco``). ``make signoff`` builds them and the views
-in one run. The views land in ``build/views/base`` and ``build/views/eco``, each
-with its logs in ``logs/``. On the databases of commit 4c9967c,
-``make views views-check`` passed for both revisions.
+(``make final``, then ``make eco`` and ``make eco1250``). ``make signoff`` builds
+them and the views in one run. The views land in ``build/views/base``,
+``build/views/eco`` and ``build/views/1250``, each with its logs in ``logs/``.
+In release-1.1, ``make views views-check`` passed for all three revisions.
 
 =============================  ==============================================================
 View                           Written from
@@ -321,18 +336,21 @@ library name, so replace it with the top's driver. The sessions that wrote the
 timing views report these worst slacks of the functional mode, without the
 driving cell:
 
-=======  ================  ================  ===============
-Corner   Setup, base       Setup, ECO        Hold, both
-=======  ================  ================  ===============
-slow     +71.3 ps          +31.9 ps          +23.6 ps
-typical  +186.7 ps         +167.0 ps         +14.4 ps
-fast     +240.0 ps         +220.3 ps         +7.1 ps
-=======  ================  ================  ===============
+=======  ================  ================  ================  ===============
+Corner   Setup, base       Setup, ECO        Setup, 1.25 GHz   Hold, all three
+=======  ================  ================  ================  ===============
+slow     +71.3 ps          +31.9 ps          +4.1 ps           +23.6 ps
+typical  +186.7 ps         +167.0 ps         +132.2 ps         +14.4 ps
+fast     +240.0 ps         +220.3 ps         +185.5 ps         +7.1 ps
+=======  ================  ================  ================  ===============
 
-The views of the two revisions are written from the same database and differ
+The views of the base and the ECO revision are written from the same database and differ
 only where the period enters. Between ``base`` and ``eco`` only the functional
 SDC view and the minimum period of the typical timing view (by 0.0001 ps)
-differ, and every other view is the same file.
+differ, and every other view is the same file. The speed grade's LEF and
+shift SDC view equal the others. Its netlist, GDS and SPEF differ only in
+the masters of the 274 swapped cells, and its functional SDC and timing views
+in the period and the swapped cells' delays.
 
 Limits of the views
 -------------------
@@ -353,5 +371,5 @@ Note these limits when you use the views:
   tighter than the block's own constraints. The two reset pins appear in the
   model as setup arcs to ``clk`` and ``pclk`` with no hold arc.
 * The kit has one set of extraction rules, so the three SPEF views are the
-  same file, in both revisions. The corners differ only in their cell
+  same file, in every revision. The corners differ only in their cell
   libraries.

@@ -190,3 +190,39 @@ sign-off. Area is the design area that the tool reports (synthesis: standard cel
      - 0 (deck)
      - 22,299
      - :doc:`2026-12-23_release_1_0_1`
+   * - g1250-round0
+     - ECO round 0, 800 ps
+     - -37.7
+     - -1305.0
+     - +8.6
+     - n/a
+     - n/a
+     - 22,480
+     - :doc:`2026-12-23_grade1250_rounds`
+   * - g1250-round1
+     - ECO round 1, 800 ps, 274 swaps
+     - +4.1
+     - 0
+     - +8.6
+     - n/a
+     - n/a
+     - 22,480
+     - :doc:`2026-12-23_grade1250_rounds`
+   * - so1250-slack, so1250-pir
+     - sign-off slack, power and ir, 800 ps
+     - +8.5 (sign-off)
+     - 0
+     - +9.3 (sign-off)
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`2026-12-23_grade1250_rounds`
+   * - release-1.1
+     - make signoff, three revisions
+     - +71.5 / +43.2 / +8.5 (sign-off)
+     - 0
+     - +9.3 (sign-off)
+     - 0
+     - 0 (deck)
+     - 22,299
+     - :doc:`2026-12-23_release_1_1`
