@@ -302,6 +302,7 @@ module hirta_mtm
     ) u_bank (
       .clk(clk),
       .reset(reset),
+      .scan_en(scan_en),
       .rd_valid(rd_valid[b]),
       .rd_slot(rd_slot[b]),
       .rd_index(rd_index[b]),

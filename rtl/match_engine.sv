@@ -299,6 +299,7 @@ module match_engine
 
   table_ram u_table (
     .clk(clk),
+    .scan_en(scan_en),
     .enable(table_enable),
     .write(table_access && table_access_write),
     .address(table_address),

@@ -7,6 +7,7 @@ module track_bank
 ) (
   input  logic                                 clk,
   input  logic                                 reset,
+  input  logic                                 scan_en,
 
   // read from the crossbar
   input  logic                                 rd_valid,
@@ -44,6 +45,7 @@ module track_bank
 
   bank_ram u_ram (
     .clk(clk),
+    .scan_en(scan_en),
     .read_enable(read_enable),
     .read_address(read_address),
     .read_data(rd_data),
