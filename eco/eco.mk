@@ -10,9 +10,9 @@ ECO_INPUTS = $(LAYOUT_DIR)/5_final.def $(LAYOUT_DIR)/5_final.spef $(LAYOUT_SDC) 
   $(wildcard eco/round*.tcl)
 ECO_TIMING_ENV = ECO_REPORTS=$(ECO_REPORTS) ECO_PERIOD_PS=$(ECO_PERIOD_PS) LAYOUT_SDC=$(LAYOUT_SDC) \
   LAYOUT_SHIFT_SDC=$(LAYOUT_SHIFT_SDC) LAYOUT_THREADS=$(BACKEND_THREADS)
-ECO_OWN_CHECKS := eco-touched eco-slvt eco-clock eco-equiv eco-ir
+ECO_OWN_CHECKS := eco-touched eco-slvt eco-clock eco-gates eco-equiv eco-ir
 
-.PHONY: eco eco-round0 eco-timing eco-touched eco-slvt eco-clock eco-equiv signoff-eco signoff-eco-tool signoff-eco-own
+.PHONY: eco eco-round0 eco-timing eco-touched eco-slvt eco-clock eco-gates eco-equiv signoff-eco signoff-eco-tool signoff-eco-own
 
 eco: $(ECO_DIR)/6_eco.gds
 
@@ -62,6 +62,10 @@ eco-clock: $(ECO_DIR)/6_eco.odb
 	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(ECO_DIR)/6_eco.odb CLOCK_SPEF=$(ECO_DIR)/6_eco.spef \
 	  CLOCK_REPORT_FILE=$(ECO_REPORTS)/clock_report.txt
 	$(PYTHON) scripts/clock_compare.py $(LAYOUT_DIR)/reports/clock_report.txt $(ECO_REPORTS)/clock_report.txt
+
+eco-gates: $(ECO_DIR)/6_eco.odb
+	$(MAKE) --no-print-directory gate-checks GATE_DB=$(ECO_DIR)/6_eco.odb GATE_SPEF=$(ECO_DIR)/6_eco.spef \
+	  GATE_REPORT=$(ECO_REPORTS)/gate_checks.txt GATE_PERIOD_PS=$(ECO_PERIOD_PS)
 
 eco-equiv: $(ECO_DIR)/6_eco.v
 	$(MAKE) --no-print-directory equiv-netlists EQUIV_GOLDEN=$(LAYOUT_DIR)/5_final.v \

@@ -7,7 +7,7 @@ GRADE_ROUNDS := $(basename $(notdir $(sort $(wildcard eco/grade1250/round*.tcl))
 GRADE_FINAL := $(GRADE_DIR)/$(lastword $(GRADE_ROUNDS))
 GRADE_ENV = ECO_REPORTS=$(GRADE_REPORTS) ECO_PERIOD_PS=$(GRADE_PERIOD_PS) LAYOUT_SDC=$(LAYOUT_SDC) \
   LAYOUT_SHIFT_SDC=$(LAYOUT_SHIFT_SDC) LAYOUT_THREADS=$(BACKEND_THREADS)
-GRADE_OWN_CHECKS := eco1250-touched eco1250-slvt eco1250-clock eco1250-equiv eco1250-ir
+GRADE_OWN_CHECKS := eco1250-touched eco1250-slvt eco1250-clock eco1250-gates eco1250-equiv eco1250-ir
 
 .PHONY: eco1250 eco1250-round0 eco1250-timing signoff-1250-tool signoff-1250-own $(GRADE_OWN_CHECKS)
 
@@ -73,6 +73,10 @@ eco1250-clock: $(GRADE_FINAL).odb
 	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(GRADE_FINAL).odb CLOCK_SPEF=$(GRADE_FINAL).spef \
 	  CLOCK_REPORT_FILE=$(GRADE_REPORTS)/clock_report.txt
 	$(PYTHON) scripts/clock_compare.py $(LAYOUT_DIR)/reports/clock_report.txt $(GRADE_REPORTS)/clock_report.txt
+
+eco1250-gates: $(GRADE_FINAL).odb
+	$(MAKE) --no-print-directory gate-checks GATE_DB=$(GRADE_FINAL).odb GATE_SPEF=$(GRADE_FINAL).spef \
+	  GATE_REPORT=$(GRADE_REPORTS)/gate_checks.txt GATE_PERIOD_PS=$(GRADE_PERIOD_PS)
 
 # every round's netlist against the frozen base
 eco1250-equiv: $(GRADE_ROUNDS:%=$(GRADE_DIR)/%.v)

@@ -87,6 +87,9 @@ set place_density 0.62
 # Keep SLVT out of placement repair. The base may hold at most 22%, and the later stages need that headroom.
 set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_SL ICG* DFFHQx4* DFFLQ*}
 set setup_margin 40.0
+# Each SRAM clock pin loads 25 fF, as much as 50 flops. Its gate is sized up to four times the drive, in SLVT like the
+# tree's buffers.
+set sram_gate_master ICGx4_ASAP7_75t_SL
 set scan_chains 16
 set scan_clocks {clk pclk}
 set own_chain_clocks {pclk}

@@ -34,22 +34,16 @@ set_routing_layers -signal [join $signal_layers -] -clock M5-M7
 
 set block [ord::get_db_block]
 
-# take the SRAM clock pins off the clock
+# Take the SRAM clock gates off the clock. Each gate drives one macro clock pin, and the gates are hung on the
+# register tree below, so that the macro pins behind them are balanced against the registers.
+source $flow_dir/sram_gates.tcl
 set sram_clocks {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set port [lindex [get_lib_pins [$master getName]/[[$iterm getMTerm] getName]] 0]
-    if {$port ne "" && [get_property $port is_clock]} {
-      lappend sram_clocks [list $iterm [$iterm getNet]]
-      $iterm disconnect
-    }
-  }
+foreach pair [sram_gate_pairs $block] {
+  set gate_clock [[lindex $pair 1] findITerm CLK]
+  lappend sram_clocks [list $gate_clock [$gate_clock getNet]]
+  $gate_clock disconnect
 }
-puts "cts: [llength $sram_clocks] SRAM clock pins taken off the clock"
+puts "cts: [llength $sram_clocks] SRAM clock gates taken off the clock"
 
 # buffer the ports
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
@@ -87,9 +81,9 @@ proc sram_tap {net levels} {
   return $net
 }
 
-# Hang each SRAM clock pin on the register tree: a copy of the nearest leaf buffer drives the pin alone, since one
-# pin loads as much as 40 flops. The copy is fed one level above that leaf. Fed from the leaf's own input it clocked
-# the SRAM 23 ps after the flops that launch its inputs, on top of the SRAM's 50 ps hold time.
+# Hang each SRAM clock gate on the register tree: a copy of the nearest leaf buffer drives the gate alone. The copy
+# is fed one level above that leaf. Ungated, and fed from the leaf's own input, the macro pin was clocked 23 ps after
+# the flops that launch its inputs, on top of the SRAM's 50 ps hold time.
 set sram_tap_levels 2
 set sram_index 0
 foreach item $sram_clocks {
@@ -238,6 +232,10 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
+      set port [lindex [get_lib_pins [[$inst getMaster] getName]/[[$iterm getMTerm] getName]] 0]
+      if {$port ne "" && [get_property $port is_clock]} {
+        continue
+      }
       if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] ne "CLOCK"} {
         lappend sram_inputs [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
       }

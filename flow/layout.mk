@@ -10,7 +10,7 @@ LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SD
 FLOORPLAN_INPUTS = $(LAYOUT_NETLIST) flow/config.tcl flow/floorplan.tcl flow/pdn.tcl flow/macro_place.py \
   flow/flow_settings.py
 PLACE_INPUTS = $(LAYOUT_DIR)/1_floorplan.def $(LAYOUT_SDC) flow/config.tcl flow/place.tcl flow/scan_swap.tcl flow/scan_common.tcl \
-  flow/scan_stitch.tcl
+  flow/scan_stitch.tcl flow/sram_gates.tcl
 
 .PHONY: floorplan place picture check-floorplan FORCE
 FORCE:
@@ -70,7 +70,7 @@ BACKEND_ENV = $(LAYOUT_ENV) LAYOUT_SHIFT_SDC=$(LAYOUT_SHIFT_SDC) LAYOUT_THREADS=
   CTS_SKEW_OPTION=$(PNR_CTS_SKEW_OPTION)
 ROUTED_PICTURE := doc/images/$(TOP)_routed.png
 
-CTS_INPUTS = $(LAYOUT_DIR)/2_place.def $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) flow/config.tcl flow/cts.tcl flow/scan_common.tcl flow/scan_order.tcl flow/hold_classes.tcl
+CTS_INPUTS = $(LAYOUT_DIR)/2_place.def $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) flow/config.tcl flow/cts.tcl flow/scan_common.tcl flow/scan_order.tcl flow/hold_classes.tcl flow/sram_gates.tcl
 ROUTE_INPUTS = $(LAYOUT_DIR)/3_cts.def $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) flow/config.tcl flow/route.tcl flow/hold_classes.tcl
 FINAL_INPUTS = $(LAYOUT_DIR)/4_route.def $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) flow/config.tcl flow/finish.tcl
 GDS_INPUTS = $(LAYOUT_DIR)/5_final.def flow/config.tcl flow/gds.py
@@ -148,6 +148,17 @@ HEADROOM_SPEF ?= $(LAYOUT_DIR)/5_final.spef
 setup-headroom: $(HEADROOM_DB)
 	HEADROOM_DB=$(HEADROOM_DB) HEADROOM_SPEF=$(HEADROOM_SPEF) HEADROOM_REPORT=$(LAYOUT_DIR)/reports/setup_headroom.txt \
 	  $(BACKEND_ENV) $(PNR) scripts/setup_headroom.tcl
+
+# Time the enable of every SRAM clock gate in both modes at three corners, on the routed parasitics.
+GATE_DB ?= $(LAYOUT_DIR)/5_final.odb
+GATE_SPEF ?= $(LAYOUT_DIR)/5_final.spef
+GATE_REPORT ?= $(LAYOUT_DIR)/reports/gate_checks.txt
+GATE_PERIOD_PS ?=
+
+.PHONY: gate-checks
+gate-checks: $(GATE_DB)
+	GATE_DB=$(GATE_DB) GATE_SPEF=$(GATE_SPEF) GATE_REPORT=$(GATE_REPORT) GATE_PERIOD_PS=$(GATE_PERIOD_PS) \
+	  $(BACKEND_ENV) $(PNR) scripts/gate_checks.tcl
 
 picture-routed: $(ROUTED_PICTURE)
 

@@ -389,9 +389,22 @@ def main():
         margin = settings.number("core_margin")
         frozen = settings.numbers("frozen_outline")
         die = (round(width + 2 * margin, 3), round(height + 2 * margin, 3))
+
+        # The outline is frozen. A netlist that sizes another one keeps the frozen outline as long as its
+        # expected utilization stays within the tolerance of the target.
         if any(abs(got - want) > 0.0005 for got, want in zip(die, frozen)):
-            raise PlanError("the outline %.3f x %.3f differs from the frozen %.3f x %.3f"
-                            % (die[0], die[1], frozen[0], frozen[1]))
+            total = float(re.search(r"total after placement +([0-9.]+)", "\n".join(log)).group(1))
+            width, height = frozen[0] - 2 * margin, frozen[1] - 2 * margin
+            expected = 100 * total / (width * height)
+            target = settings.number("target_utilization")
+            log.append("the netlist sizes the outline %.3f x %.3f; the frozen %.3f x %.3f is kept, expected "
+                       "utilization %.1f %%" % (die[0], die[1], frozen[0], frozen[1], expected))
+            if abs(expected - target) > settings.number("utilization_tolerance"):
+                raise PlanError("the frozen outline %.3f x %.3f gives %.1f %% expected utilization, off the target "
+                                "%.1f %%" % (frozen[0], frozen[1], expected, target))
+            if dbu(width) % dbu(grid_x) or dbu(height) % dbu(grid_y):
+                raise PlanError("the frozen core %.3f x %.3f is off the %.3f x %.3f grid"
+                                % (width, height, grid_x, grid_y))
         if dbu(margin) % dbu(grid_y) or dbu(margin) % dbu(grid_x):
             raise PlanError("core margin %.3f is off the %.3f x %.3f grid" % (margin, grid_x, grid_y))
         places = place_macros(settings, facts, width, height, grid_x, grid_y, margin)

@@ -21,6 +21,10 @@ source $platform_dir/setRC.tcl
 set_dont_use $place_dont_use
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
+# Place each SRAM clock gate beside its macro's clock pin and fix it there, so that the gated clock wire stays short.
+source $flow_dir/sram_gates.tcl
+place_sram_gates [ord::get_db_block] $sram_gate_master
+
 # place globally
 global_placement -timing_driven -density $place_density
 report_design_area

@@ -1,7 +1,7 @@
 # Sign-off of both revisions
 
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
-OWN_CHECKS := scan-shift-final reset-x clock-report slvt-share setup-headroom check-floorplan-final ir-check
+OWN_CHECKS := scan-shift-final reset-x clock-report gate-checks slvt-share setup-headroom check-floorplan-final ir-check
 
 .PHONY: signoff signoff-tool signoff-own $(addprefix own-,$(OWN_CHECKS))
 
@@ -69,6 +69,9 @@ own-reset-x:
 
 own-clock-report:
 	$(MAKE) --no-print-directory clock-report
+
+own-gate-checks:
+	$(MAKE) --no-print-directory gate-checks
 
 own-slvt-share:
 	$(MAKE) --no-print-directory slvt-share
