@@ -21,3 +21,9 @@ sdc = ["constraints/hirta_mtm_shift.sdc"]
 workload = "test=workload,seed=1"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# Gating the SRAM clocks should bring the block to about 85 mW at the workload. The goal leaves 10 mW for the gates
+# and for the error of that estimate.
+[[goal]]
+figure = "power_mw"
+max = 95.0

@@ -35,3 +35,8 @@ keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outli
 [[goal]]
 figure = "period_ns"
 max = 0.800
+
+# about 96 mW expected at 1.25 GHz with the SRAM clocks gated
+[[goal]]
+figure = "power_mw"
+max = 108.0

@@ -34,3 +34,8 @@ keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 [[goal]]
 figure = "period_ns"
 max = 0.8696
+
+# about 89 mW expected at 1.15 GHz with the SRAM clocks gated
+[[goal]]
+figure = "power_mw"
+max = 100.0
