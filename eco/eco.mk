@@ -82,7 +82,7 @@ signoff-eco: eco
 	exit $$status
 
 signoff-eco-tool:
-	signoff run $(SIGNOFF_ECO_CONFIG) -j $(THREADS) --out $(SIGNOFF_ECO_OUT)
+	signoff run $(SIGNOFF_ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_ECO_OUT)
 
 signoff-eco-own:
 	@mkdir -p $(BUILD)/signoff/own-eco

@@ -94,7 +94,7 @@ SIGNOFF_1250_CONFIG := signoff/$(TOP)_1250.toml
 SIGNOFF_1250_OUT := $(BUILD)/signoff/$(TOP)_1250
 
 signoff-1250-tool:
-	signoff run $(SIGNOFF_1250_CONFIG) -j $(THREADS) --out $(SIGNOFF_1250_OUT)
+	signoff run $(SIGNOFF_1250_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_1250_OUT)
 
 signoff-1250-own:
 	@mkdir -p $(BUILD)/signoff/own-1250

@@ -32,15 +32,20 @@ signoff: final eco eco1250
 
 # one sign-off run a revision, with its log
 .PHONY: $(SIGNOFF_REVISIONS:%=signoff-run-%)
-# The base is released, so its run applies the release bars, under which nothing may be open.
+# The base is released, so its run applies the release bars, under which nothing may be open. SIGNOFF_RECORD=--record
+# makes every run write its figures to runs/signoff.csv, after a change that moves them.
+SIGNOFF_BASE_FLAGS ?= --release
+SIGNOFF_RECORD ?=
+
 signoff-run-base:
-	$(MAKE) --no-print-directory signoff-tool SIGNOFF_FLAGS=--release > $(BUILD)/signoff/base.log 2>&1
+	$(MAKE) --no-print-directory signoff-tool SIGNOFF_FLAGS="$(SIGNOFF_BASE_FLAGS) $(SIGNOFF_RECORD)" \
+	  > $(BUILD)/signoff/base.log 2>&1
 
 signoff-run-eco:
-	$(MAKE) --no-print-directory signoff-eco-tool > $(BUILD)/signoff/eco.log 2>&1
+	$(MAKE) --no-print-directory signoff-eco-tool SIGNOFF_FLAGS="$(SIGNOFF_RECORD)" > $(BUILD)/signoff/eco.log 2>&1
 
 signoff-run-1250:
-	$(MAKE) --no-print-directory signoff-1250-tool > $(BUILD)/signoff/1250.log 2>&1
+	$(MAKE) --no-print-directory signoff-1250-tool SIGNOFF_FLAGS="$(SIGNOFF_RECORD)" > $(BUILD)/signoff/1250.log 2>&1
 
 SIGNOFF_FLAGS ?=
 
