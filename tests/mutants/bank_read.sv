@@ -56,6 +56,7 @@ module bank_read
   ) u_bank (
     .clk(clk),
     .reset(reset),
+    .scan_en(1'b0),
     .rd_valid(rd_valid[BANK]),
     .rd_slot(rd_slot[BANK]),
     .rd_index(rd_index[BANK]),

@@ -68,3 +68,42 @@ mutant-survivors-selftest: $(BENCH_BUILD)/files.f $(BENCH_BUILD)/runs.txt
 	  echo "mutant-survivors-selftest: WRONG, run $$verdict, monitor line $$monitor with '$$violations' pointer violations, expected FAIL with some"; \
 	  exit 1; \
 	fi
+
+# Run one short bench run twice in the four-state simulator with gate_open as a second top, which forces
+# the latch of the engine 0 table gate, then of the bank 0 read gate, open. Each case passes only when
+# the run fails and its log holds that wrapper's assertion message.
+GATE_OPEN_BUILD ?= build/mutants/gate-open
+GATE_OPEN_RUN ?= +test=framing +seed=5
+GATE_OPEN_FILE ?= tests/mutants/gate_open.sv
+GATE_OPEN_TABLE_MESSAGE = table_ram [^ ]*g_engine\[0\]\.u_engine\.u_table: macro clock rose with enable 0 and scan_en 0
+GATE_OPEN_BANK_MESSAGE = bank_ram [^ ]*g_bank\[0\]\.u_bank\.u_ram: read clock rose with read_enable 0 and scan_en 0
+
+.PHONY: gate-open-selftest
+gate-open-selftest: $(BENCH_BUILD)/files.f $(BENCH_BUILD)/runs.txt
+	@test -f $(GATE_OPEN_FILE) || (echo "gate-open-selftest: $(GATE_OPEN_FILE) does not exist"; false)
+	@mkdir -p $(GATE_OPEN_BUILD)
+	@printf '%s\n' $$(cat $(BENCH_BUILD)/files.f) $(GATE_OPEN_FILE) > $(GATE_OPEN_BUILD)/files.f
+	@args=$$(grep -x -- '$(GATE_OPEN_RUN)' $(BENCH_BUILD)/runs.txt || true); \
+	if [ -z "$$args" ]; then echo "gate-open-selftest: no run '$(GATE_OPEN_RUN)' in $(BENCH_BUILD)/runs.txt"; exit 1; fi; \
+	wrong=0; \
+	for gate in table bank_read; do \
+	  if [ $$gate = table ]; then message='$(GATE_OPEN_TABLE_MESSAGE)'; else message='$(GATE_OPEN_BANK_MESSAGE)'; fi; \
+	  log=$(GATE_OPEN_BUILD)/$$gate.log; \
+	  echo "gate-open-selftest: $$args with the $$gate gate forced open"; \
+	  status=0; \
+	  $(call SIM_BENCH,$(BENCH_TOP) --top gate_open,$(GATE_OPEN_BUILD)/files.f) $(BENCH_SIM_STOP) $$args +gate_open=$$gate \
+	    +period_ns=$(BENCH_PERIOD) > $$log 2>&1 || status=$$?; \
+	  last=$$(grep -v '^- ' $$log | tail -1 || true); \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error\|$(SIM_ERROR_LINE)' $$log; then \
+	    run=PASS; else run=FAIL; fi; \
+	  grep '^gate_open\|BENCH' $$log | head -4 || true; \
+	  if grep -q -- "$$message" $$log; then \
+	    grep -m 1 -- "$$message" $$log; seen=yes; else seen=no; fi; \
+	  if [ $$run = FAIL ] && [ $$seen = yes ]; then \
+	    echo "gate-open-selftest: $$gate run FAIL with the assertion message, as expected"; \
+	  else \
+	    echo "gate-open-selftest: WRONG, $$gate run $$run, assertion message seen: $$seen, expected FAIL with the message"; \
+	    wrong=$$((wrong + 1)); \
+	  fi; \
+	done; \
+	test $$wrong -eq 0

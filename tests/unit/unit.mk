@@ -6,8 +6,8 @@ UNIT_JOBS ?= 2
 UNIT_BENCHES := $(basename $(notdir $(wildcard tests/unit/*_tb.sv)))
 
 # design files of each bench, the package first
-UNIT_SOURCES_xbar_tb := rtl/hirta_pkg.sv models/fakeregfile_128x64.sv rtl/bank_ram.sv rtl/track_bank.sv \
-  rtl/xbar_request.sv rtl/xbar_return.sv
+UNIT_SOURCES_xbar_tb := rtl/hirta_pkg.sv models/ICGx1_ASAP7_75t_R.sv models/fakeregfile_128x64.sv rtl/clock_gate.sv \
+  rtl/bank_ram.sv rtl/track_bank.sv rtl/xbar_request.sv rtl/xbar_return.sv
 UNIT_SOURCES_track_ingest_tb := rtl/hirta_pkg.sv models/ICGx1_ASAP7_75t_R.sv rtl/clock_gate.sv rtl/track_ingest.sv
 UNIT_SOURCES_engine_tb := rtl/hirta_pkg.sv models/ICGx1_ASAP7_75t_R.sv models/fakeram7_256x32.sv rtl/clock_gate.sv \
   rtl/table_ram.sv rtl/match_engine.sv

@@ -63,6 +63,7 @@ module xbar_tb;
     track_bank #(.BANK(b)) u_bank (
       .clk(clk),
       .reset(reset),
+      .scan_en(1'b0),
       .rd_valid(rd_valid[b]),
       .rd_slot(rd_slot[b]),
       .rd_index(rd_index[b]),
