@@ -29,10 +29,13 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# The die area goal needs the placement check, which reads the placed DEF here.
+# The die area goal needs the placement check, which reads the placed DEF here. The CI configuration leaves out the
+# power goal, which needs the routed layout.
+SIGNOFF_CI_CONFIG := signoff/$(TOP)_ci.toml
+
 ci-signoff-bench:
 	@test -s $(PLACED_DEF)
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) -D final=$(basename $(PLACED_DEF)) \
+	signoff run $(SIGNOFF_CI_CONFIG) -j $(THREADS) -D final=$(basename $(PLACED_DEF)) \
 	  --only lock,design,bench,coverage,mutants,placement,goals --out $(CI_DIR)/signoff-bench
 
 ci-script-selftests:
