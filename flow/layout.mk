@@ -133,9 +133,12 @@ CLOCK_SPEF ?= $(LAYOUT_DIR)/5_final.spef
 CLOCK_LIMITS ?=
 CLOCK_REPORT_FILE ?= $(LAYOUT_DIR)/reports/clock_report.txt
 
+# CLOCK_SDC sets the constraints of the report alone. A changed LAYOUT_SDC would rebuild the layout first.
+CLOCK_SDC ?= $(LAYOUT_SDC)
+
 clock-report: $(CLOCK_DB)
 	CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_REPORT=$(CLOCK_REPORT_FILE) \
-	  $(CLOCK_LIMITS) $(BACKEND_ENV) $(PNR) scripts/clock_report.tcl
+	  $(CLOCK_LIMITS) $(BACKEND_ENV) LAYOUT_SDC=$(CLOCK_SDC) $(PNR) scripts/clock_report.tcl
 
 SLVT_SOURCE ?= $(LAYOUT_DIR)/5_final.def
 

@@ -2,7 +2,7 @@ include = ["signoff/hirta_mtm.limits.toml", "signoff/hirta_mtm_common.toml", "si
 
 # The last round of the speed grade. An earlier round is signed off with -D final=build/eco1250/NAME.
 [vars]
-final = "build/eco1250/round1_vt_swap"
+final = "build/eco1250/round2_vt_swap"
 
 [files]
 synth = "build/synth/hirta_mtm.v"
