@@ -223,3 +223,69 @@ Found while deriving the budget and integrating
      - None. The track port stays correct under any order. The workload sends
        its tracks in bank order.
      - ``+test=limits`` (40 tracks in one bank)
+
+Release 1.2: SRAM clock gating
+------------------------------
+
+The plan's change for release 1.2 gates each of the 24 macro clock pins with
+its port's own enable. Its review gave four findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - 11
+     - The plan promised about 2 mW a macro. At the workload each bank read
+       port is enabled 160 / (8 x 20) = 1.0 times a cycle, so its gate saves
+       nothing. A bank stays near 3.9 mW (4.4 mW at 1.25 GHz), and only the
+       tables fall, to about 0.3 mW. The 2 mW figure was a mean.
+     - medium
+     - The plan gives the power of each port after gating and says that the
+       banks stay near 4 mW. The sign-off drop check, which takes each macro
+       at its own workload power, stays the figure that counts. The goals of
+       95, 100 and 108 mW rest on the recomputed 85, 89 and 96 mW.
+     - power and drop of the sign-off command on every revision, with the
+       power of each macro in the drop record
+   * - 12
+     - A gate that never closes (its enable or test enable tied to 1, or a
+       mutant that does so) passes the testbench, equivalence (the netlist
+       holds the same gate as the RTL), timing and, for up to three table
+       gates, the power goal.
+     - medium
+     - An assertion in each wrapper checks that the macro clock pin rises only
+       in a cycle in which its enable or ``scan_en`` is set. Equivalence is no
+       longer taken to show the gating.
+     - every testbench run, in Verilator and in the four-state simulator;
+       ``make gate-open-selftest`` (a gate forced open fails the run). Of the
+       mutants on a gate's enable, 18 (the table enable held at 1) is caught
+       by ``+test=run_stop``, and 9 and 15 (a bank read enable held at 1) are
+       proved equivalent by ``make mutant-proofs``. The sign-off mutant check
+       simulates without assertions, and an enable held at 1 ahead of the
+       wrapper passes the assertion, so only the power figure shows it.
+   * - 13
+     - Registering the table enable inside the wrapper while the gate takes
+       the wrapper's port loses a lone access. The latch opens for edge n+1
+       while the macro pin still shows 0, then closes for edge n+2. Every
+       APB table write is lone, so the first table-load run fails. The table
+       enable is logic, so its gating check runs from pipeline control with
+       one gate delay less than the macro pin had.
+     - medium
+     - The gate and the macro's enable pin take the same signal, with no
+       register between them. The table enable's gating check is timed in
+       every revision. If it missed at 800 ps, the enable and address would
+       be registered a stage earlier beside the macro, at the cost of one of
+       the latency budget's two spare cycles.
+     - ``+test=tables`` and every run that loads the tables over APB; the
+       gate check (``make gate-checks``) of every revision
+   * - 14
+     - "The tree balances it like any other leaf" would put each macro pin one
+       gate delay behind the registers beside it.
+     - medium
+     - The clock target is the macro pin, through its gate.
+     - the own insertion and skew check over every clk sink, the 24 macro
+       pins included (``make clock-report``)

@@ -16,11 +16,11 @@ third revision of the same base at 1.25 GHz.
 ==========  ===================  ==========================  ==========================
 Revision    ``clk``              Database                    Made by
 ==========  ===================  ==========================  ==========================
-base        1.10 GHz (909 ps)    ``build/layout/5_final.*``  ``make final`` at commit
-                                                             4c9967c
+base        1.10 GHz (909 ps)    ``build/layout/5_final.*``  ``make final`` at the
+                                                             commit of release 1.2
 ECO         1.15 GHz (869.6 ps)  ``build/eco/6_eco.*``       ``make eco`` on the base
 1.25 GHz    1.25 GHz (800 ps)    ``build/eco1250/``          ``make eco1250`` on the
-                                 ``round1_vt_swap.*``        base
+                                 ``round2_vt_swap.*``        base
 ==========  ===================  ==========================  ==========================
 
 Round 0 of the ECO (``make eco-round0``) timed the base at 869.6 ps with its
@@ -30,8 +30,8 @@ SPEF and GDS are byte for byte those of the base. Both revisions therefore have
 the same placement, wiring, clock tree and pins, and differ only in the period
 that their constraints and views carry.
 
-The speed grade's round 1 swapped 274 data-path cells (0.25% of the
-instances) to the next faster threshold flavour. A swap keeps the cell's size,
+The speed grade's two rounds swapped 1,721 data-path cells (1.57% of the
+instances) to a faster threshold flavour. A swap keeps the cell's size,
 pins and place, so the speed grade has the base's placement, wiring, clock
 tree and pins too. Its netlist, DEF, SPEF and GDS differ from the base's only
 in the masters of those cells.
@@ -39,16 +39,17 @@ in the masters of those cells.
 ===========================  =========  ========  ===============================
 Database and period          Setup      Hold      Run
 ===========================  =========  ========  ===============================
-base at 909 ps               +67.1 ps   +8.58 ps  final stage of ``make final``
-base at 869.6 ps             +31.9 ps   +8.6 ps   ``make eco-round0``
-base at 800 ps               -37.7 ps   +8.6 ps   ``make eco1250-round0``
-speed grade at 800 ps        +4.1 ps    +8.6 ps   ``make eco1250-timing``
+base at 909 ps               +50.4 ps   +10.4 ps  ``make setup-headroom``, hold
+                                                  from ``make eco-round0``
+base at 869.6 ps             +11.0 ps   +10.4 ps  ``make eco-round0``
+base at 800 ps               -58.6 ps   +10.4 ps  ``make eco1250-round0``
+speed grade at 800 ps        +12.0 ps   +10.4 ps  ``make eco1250-timing``
 ===========================  =========  ========  ===============================
 
 Setup is the worst slack of the functional mode at the slow corner, and hold the
 worst over both modes at the slow and fast corners. Both runs use the extracted
 parasitics, the 5% derates and the driving cell of the constraints. The
-speed grade's rounds are recorded in ``runs/2026-12-23_grade1250_rounds.rst``.
+speed grade's rounds are recorded in ``runs/2026-12-24_eco_revisions_1_2.rst``.
 
 Clocks
 ------
@@ -70,44 +71,48 @@ delay. The
 table gives it from two sources for the rising edge of ``clk``. The Liberty
 columns are the clock-tree arcs of the timing views at an input transition of
 0 ps, which a top-level timer adds to the block's arcs. The other columns are
-``make clock-report`` on the layout of commit 4c9967c. It walks all 28,077
-sinks (15,881 flops on the tree, 12,172 flops behind 49 clock gates and the 24
-SRAM clock pins) and takes the mean of each sink's early and late arrival.
+``make clock-report`` on the base layout of release 1.2. It walks all 28,077
+sinks (15,881 flops on the tree, 12,172 flops behind 49 clock gates, and the
+24 SRAM clock pins, each behind its own gate) and takes the mean of each
+sink's early and late arrival.
 
 =======  ====================  ======================  ==================
 Corner   Liberty views,        ``make clock-report``,  ``make clock-report``,
          min / max             earliest / latest       skew
 =======  ====================  ======================  ==================
-slow     184.3 / 246.2 ps      200.9 / 254.5 ps        53.6 ps
-typical  144.6 / 191.8 ps      155.9 / 196.6 ps        40.7 ps
-fast     123.9 / 166.6 ps      132.2 / 169.5 ps        37.3 ps
+slow     217.1 / 261.4 ps      238.1 / 269.4 ps        31.3 ps
+typical  166.8 / 202.5 ps      181.2 / 207.4 ps        26.2 ps
+fast     140.0 / 171.3 ps      150.3 / 174.3 ps        24.0 ps
 =======  ====================  ======================  ==================
 
-The two sources differ by 3 to 17 ps, mostly because the clock report reads the
-functional constraints, whose ``BUFx2_ASAP7_75t_R`` driving cell on ``clk``
-adds delay at the port. The views are written without it. With the views' copy
-of the constraints (``LAYOUT_SDC=build/views/sdc/hirta_mtm_func_undriven.sdc``)
-the same report gives 187.0 to 240.5 ps at the slow corner, 146.7 to 187.3 ps
-at the typical corner and 125.7 to 163.0 ps at the fast corner. The rest, up to
-6 ps, comes from the derates. The report takes the mean of the early and late
-arrivals, where the Liberty arcs divide each by its own 5% derate. The earliest
-sink at every corner is the clock pin of engine 5's table, and the latest is a
-flop. The report on the ECO database (``CLOCK_DB=build/eco/6_eco.odb``) and on
-the speed grade's (``make eco1250-clock``) gave the same figures.
+The two sources differ by 3 to 21 ps, mostly because the clock report reads
+the functional constraints, whose ``BUFx2_ASAP7_75t_R`` driving cell on
+``clk`` adds delay at the port. The views are written without it. With the
+views' copy of the constraints
+(``CLOCK_SDC=build/views/sdc/hirta_mtm_func_undriven.sdc``) the same report
+gives 223.5 to 254.7 ps at the slow corner, 171.5 to 197.7 ps at the typical
+corner and 143.5 to 167.6 ps at the fast corner. The rest, up to 7 ps, comes
+from the derates. The report takes the mean of the early and late arrivals,
+where the Liberty arcs divide each by its own 5% derate. The earliest
+sink is a flop of an engine at every corner, and the latest is
+``table_access_wdata[3]`` of engine 3. The SRAM clock pins arrive between
+them (at most 263.6 ps at the slow corner). The reports on the ECO database
+and on the speed grade's (``make eco-clock``, ``make eco1250-clock``) gave
+the same figures.
 
 The timing views give these minimum periods. The views of the base and the
-ECO revision are the same to 0.0001 ps, and ``pclk`` is the same in all three.
+ECO revision are the same to 0.0002 ps, and ``pclk`` is the same in all three.
 
 =======  ======================  ======================  ========================
 Corner   ``clk``, base and ECO   ``clk``, 1.25 GHz       ``pclk``
 =======  ======================  ======================  ========================
-slow     837.7 ps                795.9 ps                1,325.9 ps
-typical  665.7 ps                642.8 ps                979.3 ps
-fast     578.6 ps                564.9 ps                785.8 ps
+slow     858.6 ps                788.0 ps                1,088.0 ps
+typical  671.4 ps                639.9 ps                823.9 ps
+fast     575.4 ps                562.0 ps                676.1 ps
 =======  ======================  ======================  ========================
 
-At the slow corner ``clk`` thus has 71.3 ps of margin at 909 ps, 31.9 ps at
-869.6 ps and 4.1 ps for the speed grade at 800 ps, which are the worst setup
+At the slow corner ``clk`` thus has 50.4 ps of margin at 909 ps, 11.0 ps at
+869.6 ps and 12.0 ps for the speed grade at 800 ps, which are the worst setup
 slacks that the sessions writing the slow views report.
 
 In scan shift both clocks run at 10 ns with ``scan_en`` and ``scan_mode`` at 1.
@@ -339,17 +344,17 @@ driving cell:
 =======  ================  ================  ================  ===============
 Corner   Setup, base       Setup, ECO        Setup, 1.25 GHz   Hold, all three
 =======  ================  ================  ================  ===============
-slow     +71.3 ps          +31.9 ps          +4.1 ps           +23.6 ps
-typical  +186.7 ps         +167.0 ps         +132.2 ps         +14.4 ps
-fast     +240.0 ps         +220.3 ps         +185.5 ps         +7.1 ps
+slow     +50.4 ps          +11.0 ps          +12.0 ps          +28.9 ps
+typical  +179.1 ps         +159.4 ps         +139.7 ps         +18.2 ps
+fast     +239.6 ps         +219.9 ps         +192.4 ps         +10.1 ps
 =======  ================  ================  ================  ===============
 
 The views of the base and the ECO revision are written from the same database and differ
 only where the period enters. Between ``base`` and ``eco`` only the functional
-SDC view and the minimum period of the typical timing view (by 0.0001 ps)
+SDC view and the minimum periods of the timing views (by at most 0.0002 ps)
 differ, and every other view is the same file. The speed grade's LEF and
 shift SDC view equal the others. Its netlist, GDS and SPEF differ only in
-the masters of the 274 swapped cells, and its functional SDC and timing views
+the masters of the 1,721 swapped cells, and its functional SDC and timing views
 in the period and the swapped cells' delays.
 
 Limits of the views

@@ -578,16 +578,20 @@ Clock tree, scan and gating
 
 Every ``clk`` sink has at most 350 ps of insertion delay and at most 80 ps of
 skew at every corner. This includes the 24 SRAM clock pins (one per table, a
-read and a write clock per bank) and every gated branch. The SRAM clock pins
-hang on the register tree, each fed one level above a leaf, so that the macro
-clock comes before the launching flops' and the 50 ps macro hold needs fewer
-buffers. The clock is routed on M5 to M7. The project's
-own script measures insertion and skew, because the sign-off clock figures
-count registers only.
+read and a write clock per bank) and every gated branch. Each SRAM clock pin
+is driven by its own clock gate (see :ref:`sram-clock-gating`), and the target
+of the tree is the macro pin through that gate. The flow takes the 24 gates
+off the clock before the tree is built and then hangs each gate on a copy of
+the leaf buffer nearest to it, fed one level above that leaf, so that the
+macro pin behind the gate lands among the arrivals of the registers around
+it. The clock is routed on M5 to M7. The project's own script measures
+insertion and skew, because the sign-off clock figures count registers only.
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind ``clock_gate``: one per
-engine for its scoring and list registers, one per bank write queue and one
-for the output queue. The test enable of every gate is ``scan_en``.
+engine for its scoring and list registers, one per bank write queue, one for
+the output queue, and one per SRAM clock pin. The test enable of every gate is
+``scan_en``. The flow sizes the 24 SRAM clock gates to ``ICGx4_ASAP7_75t_SL``,
+since each macro clock pin loads 25 fF, and places each one beside its pin.
 
 The design has full scan with 16 chains. Chains 0 to 14 hold the ``clk``
 flops, and chain 15 holds every ``pclk`` flop, so no chain mixes the two
@@ -599,6 +603,71 @@ chain, and the shift paths need almost no hold buffers. A chain never ends on
 the first stage of a synchronizer. ``scan_in`` is unread and
 ``scan_out`` is tied to 0 in the RTL, and both connect when the chains are
 stitched.
+
+.. _sram-clock-gating:
+
+SRAM clock gating
+~~~~~~~~~~~~~~~~~
+
+The Liberty of both macros puts 1.345 pJ on every rising edge of a clock pin,
+whether or not the port is enabled. A free-running macro clock pin therefore
+draws about 2.96 mW at 1.10 GHz, whatever the macro does. Each of the 24 macro
+clock pins is gated with its port's own enable inside the wrapper
+(``table_ram``, ``bank_ram``):
+
+=====================  ================================  ==============================  ===================
+Macro pin              Enable that gates it              Accesses at the workload        Power after gating
+=====================  ================================  ==============================  ===================
+table ``clk``          ``enable`` of ``table_ram``       two stubs per engine per         about 0.3 mW
+                       (a table access or the            event, about 0.1 a cycle
+                       propagation stage's advance)
+bank ``rclk``          ``read_enable`` of ``bank_ram``   160 reads over 8 banks in       about 3.0 mW
+                                                         20 cycles, about 1 a cycle
+bank ``wclk``          ``write_enable`` of ``bank_ram``  40 tracks over 8 banks in       about 0.7 mW
+                                                         20 cycles, 0.25 a cycle
+=====================  ================================  ==============================  ===================
+
+The powers are at 1.10 GHz. The gate and the macro's enable pin take the same
+signal, with no register between them, so the gate passes exactly the edges at
+which the macro reads or writes. The macros change their read data and
+contents only on an enabled edge, so the gating is invisible at the ports.
+An assertion in each wrapper fails a simulation in which a macro clock pin
+rises in a cycle without its enable or ``scan_en``. Equivalence proves the
+netlist equal to the gated RTL but not that a gate ever closes, so the
+assertion and the power figure stand for that.
+
+A bank's read port is enabled in almost every cycle of the workload, so its
+gate saves little, and each bank stays near 4 mW (4.4 mW at 1.25 GHz). The
+tables fall far below the 2 mW per macro that the drop limit assumes. The
+drop check of sign-off takes each macro at its own workload power and stays
+the figure that counts. The block should draw about 85 mW at the workload at
+1.10 GHz, 89 mW at 1.15 GHz and 96 mW at 1.25 GHz, and the goals of each
+revision are 95, 100 and 108 mW.
+
+The gate's latch closes at the rising edge of its own clock, which comes one
+gate delay before the macro pin. A bank's enables come straight from
+registers beside the macro. The table's enable is logic (``table_access`` or
+the advance of the propagation stage), so its path into the gate is the one
+to watch. Its clock-gating check is timed in every revision by ``make
+gate-checks``, in both modes at three corners. The slack of the check at the
+slow corner in the functional mode is:
+
+==========================  ==========  ===================  ==============================
+Revision                    Period      Table enable         Slowest gate (a bank write)
+==========================  ==========  ===================  ==============================
+base                        909.1 ps    +270.3 ps            +268.8 ps
+1.15 GHz ECO                869.6 ps    +230.9 ps            +229.4 ps
+1.25 GHz speed grade        800.0 ps    +161.3 ps            +159.8 ps
+==========================  ==========  ===================  ==============================
+
+The bank write enables leave a register of each bank's write queue, and their
+checks come out 1.5 ps below the table enable's. Hold at the gates is at least +79.1 ps at the fast corner in
+every revision.
+These figures come from the flow's own extraction of the routed databases of
+release 1.2.
+Had the check missed at 800 ps, the table's enable and address would have been
+registered one stage earlier beside the macro, at the cost of one of the two
+cycles that the latency budget has to spare. That was not needed.
 
 .. _floorplan:
 
