@@ -226,3 +226,58 @@ sign-off. Area is the design area that the tool reports (synthesis: standard cel
      - 0 (deck)
      - 22,299
      - :doc:`2026-12-23_release_1_1`
+   * - route-1.2
+     - GDS, SRAM clocks gated
+     - +50.4
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 22,496
+     - :doc:`2026-12-24_sram_clock_gating`
+   * - old-power-base, old-power-eco, old-power-1250
+     - sign-off power, release 1.1 databases
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`2026-12-24_sram_clock_gating`, :doc:`2026-12-24_power_drop_1_2`
+   * - eco-round0-1.2, g1250-round0-1.2
+     - ECO round 0 at 869.6 and 800 ps
+     - +11.0 / -58.6
+     - 0 / -10595.5
+     - +10.4
+     - n/a
+     - n/a
+     - 22,496
+     - :doc:`2026-12-24_eco_revisions_1_2`
+   * - g1250-round1-1.2
+     - ECO round 1, 800 ps, 1,273 swaps
+     - +4.0
+     - 0
+     - +10.4
+     - n/a
+     - n/a
+     - 22,496
+     - :doc:`2026-12-24_eco_revisions_1_2`
+   * - so-work-base, so-work-eco, so-work-1250
+     - make signoff with --record; the speed grade's run stopped after one
+       path missed
+     - +52.6 / +13.2 / -0.6 (sign-off)
+     - 0 / 0 / -0.6
+     - +9.8 (sign-off)
+     - 0
+     - 0 (deck)
+     - 22,496
+     - :doc:`2026-12-24_eco_revisions_1_2`, :doc:`2026-12-24_power_drop_1_2`
+   * - g1250-round2-1.2
+     - ECO round 2, 800 ps, 462 more swaps
+     - +12.0
+     - 0
+     - +10.4
+     - n/a
+     - n/a
+     - 22,496
+     - :doc:`2026-12-24_eco_revisions_1_2`

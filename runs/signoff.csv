@@ -4,52 +4,52 @@ hirta_mtm,bench_latency_cycles,30
 hirta_mtm,bench_random_interval_cycles,32.93
 hirta_mtm,bench_workload_end_ns,1369.4
 hirta_mtm,bench_workload_start_ns,580.6
-hirta_mtm,cell_area_um2,17242.8
+hirta_mtm,cell_area_um2,17258.9
 hirta_mtm,core_area_um2,48095.8
 hirta_mtm,die_area_um2,50047.9
-hirta_mtm,excepted_endpoints,366
+hirta_mtm,excepted_endpoints,364
 hirta_mtm,exceptions,22
-hirta_mtm,hold_slack_ns,0.009326
+hirta_mtm,hold_slack_ns,0.009844
 hirta_mtm,max_delays_ns,0.8696
 hirta_mtm,period_ns,0.909
-hirta_mtm,power_mw,123.701
-hirta_mtm,setup_slack_ns,0.07151
-hirta_mtm,synth_cells,97346
-hirta_mtm,timed_endpoints,115085
-hirta_mtm,wire_length_um,914456
+hirta_mtm,power_mw,82.4903
+hirta_mtm,setup_slack_ns,0.052561
+hirta_mtm,synth_cells,96496
+hirta_mtm,timed_endpoints,115132
+hirta_mtm,wire_length_um,928066
 hirta_mtm_1250,bench_event_interval_cycles,20
 hirta_mtm_1250,bench_latency_cycles,30
 hirta_mtm_1250,bench_random_interval_cycles,32.93
 hirta_mtm_1250,bench_workload_end_ns,1369.4
 hirta_mtm_1250,bench_workload_start_ns,580.6
-hirta_mtm_1250,cell_area_um2,17242.8
+hirta_mtm_1250,cell_area_um2,17258.9
 hirta_mtm_1250,core_area_um2,48095.8
 hirta_mtm_1250,die_area_um2,50047.9
-hirta_mtm_1250,excepted_endpoints,366
+hirta_mtm_1250,excepted_endpoints,364
 hirta_mtm_1250,exceptions,22
-hirta_mtm_1250,hold_slack_ns,0.009326
+hirta_mtm_1250,hold_slack_ns,0.009844
 hirta_mtm_1250,max_delays_ns,0.8696
 hirta_mtm_1250,period_ns,0.8
-hirta_mtm_1250,power_mw,140.329
-hirta_mtm_1250,setup_slack_ns,0.008529
-hirta_mtm_1250,synth_cells,97346
-hirta_mtm_1250,timed_endpoints,115085
-hirta_mtm_1250,wire_length_um,914456
+hirta_mtm_1250,power_mw,93.475
+hirta_mtm_1250,setup_slack_ns,0.007736
+hirta_mtm_1250,synth_cells,96496
+hirta_mtm_1250,timed_endpoints,115132
+hirta_mtm_1250,wire_length_um,928066
 hirta_mtm_eco,bench_event_interval_cycles,20
 hirta_mtm_eco,bench_latency_cycles,30
 hirta_mtm_eco,bench_random_interval_cycles,32.93
 hirta_mtm_eco,bench_workload_end_ns,1369.4
 hirta_mtm_eco,bench_workload_start_ns,580.6
-hirta_mtm_eco,cell_area_um2,17242.8
+hirta_mtm_eco,cell_area_um2,17258.9
 hirta_mtm_eco,core_area_um2,48095.8
 hirta_mtm_eco,die_area_um2,50047.9
-hirta_mtm_eco,excepted_endpoints,366
+hirta_mtm_eco,excepted_endpoints,364
 hirta_mtm_eco,exceptions,22
-hirta_mtm_eco,hold_slack_ns,0.009326
+hirta_mtm_eco,hold_slack_ns,0.009844
 hirta_mtm_eco,max_delays_ns,0.8696
 hirta_mtm_eco,period_ns,0.8696
-hirta_mtm_eco,power_mw,129.251
-hirta_mtm_eco,setup_slack_ns,0.043183
-hirta_mtm_eco,synth_cells,97346
-hirta_mtm_eco,timed_endpoints,115085
-hirta_mtm_eco,wire_length_um,914456
+hirta_mtm_eco,power_mw,86.135
+hirta_mtm_eco,setup_slack_ns,0.013161
+hirta_mtm_eco,synth_cells,96496
+hirta_mtm_eco,timed_endpoints,115132
+hirta_mtm_eco,wire_length_um,928066
