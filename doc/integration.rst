@@ -270,39 +270,41 @@ VSS   48.796, 98.796, 148.796, 198.796,       54.3, 104.3, 154.3
       248.796
 ====  ======================================  ======================
 
-The sign-off command gave the figures below (runs so-pir-base, so-pir-eco and
-so1250-pir, on the layouts of commit 4c9967c and the speed grade's round 1). Power is taken at the typical corner
-(0.70 V, 25 C) over the workload window of the testbench, run at each
-revision's own clock, and the drop of each rail is solved from the feed points
-of the bump plan. The SRAM macros draw what their models give (the clock-pin
-energy of each edge), and nothing is added for them.
+The sign-off command gave the figures below (its runs of release 1.2 on the
+three revisions). Power is taken at the typical corner (0.70 V, 25 C) over
+the workload window of the testbench, run at each revision's own clock, and
+the drop of each rail is solved from the feed points of the bump plan. The
+SRAM macros draw what their models give (the clock-pin energy of each edge
+that reaches them), and nothing is added for them. Every SRAM clock pin is
+gated with its port's enable, so a table draws about 0.4 mW at the workload
+and a bank about 4 mW, since its read port is busy in almost every cycle.
 
 ========================  =============  ===============  ===============
 Power, typical corner     Base, 909 ps   ECO, 869.6 ps    1.25 GHz, 800 ps
 ========================  =============  ===============  ===============
-SRAM macros               73.8 mW        77.1 mW          83.6 mW
-registers                 30.5 mW        31.9 mW          34.6 mW
-other logic               7.1 mW         7.5 mW           8.1 mW
-clock network             12.3 mW        12.9 mW          14.0 mW
-total                     123.7 mW       129.3 mW         140.3 mW
+8 tables                  3.3 mW         3.4 mW           3.6 mW
+8 banks                   29.0 mW        30.3 mW          32.8 mW
+registers                 30.5 mW        31.9 mW          34.7 mW
+other logic               7.3 mW         7.6 mW           8.3 mW
+clock network and gates   12.5 mW        13.1 mW          14.2 mW
+total                     82.5 mW        86.1 mW          93.5 mW
 of which leakage          2.2 mW         2.2 mW           2.2 mW
 ========================  =============  ===============  ===============
 
 =========  ==================  ==================  ==================  ============
 Rail       Base, 909 ps        ECO, 869.6 ps       1.25 GHz, 800 ps    Limit
 =========  ==================  ==================  ==================  ============
-VDD        16.8 mV (2.40%)     17.6 mV (2.51%)     19.1 mV (2.73%)     21 mV (3%)
-VSS        16.8 mV (2.40%)     17.6 mV (2.51%)     19.1 mV (2.73%)     21 mV (3%)
+VDD        12.7 mV (1.81%)     13.2 mV (1.89%)     14.4 mV (2.05%)     21 mV (3%)
+VSS        11.8 mV (1.69%)     12.4 mV (1.77%)     13.4 mV (1.92%)     21 mV (3%)
 =========  ==================  ==================  ==================  ============
 
-The worst VDD point is at a supply pin of bank 2's SRAM at (105.1, 92.5) um,
-and the worst VSS point on the south edge at (70.5, 13.0) um, in all three
-revisions. The power and the drop are estimates, because the SRAM power comes
-from the kit's abstract models. For a budget that does not rest on one
-workload, ``make ir-check`` gives the drop with a toggle rate of 0.1 at every
-data input, which loads the logic about twice as heavily (163 mW at 909 ps):
-VDD 2.62% and VSS 2.35% for the base, 2.74% and 2.45% at 869.6 ps, and
-2.97% and 2.66% for the speed grade at 800 ps (185 mW).
+The worst VDD point is at a clock buffer at (151.3, 107.7) um, and the worst
+VSS point at another at (97.0, 88.0) um, in all three revisions. The power and
+the drop are estimates, because the SRAM power comes from the kit's abstract
+models. For a budget that does not rest on one workload, ``make ir-check``
+gives the drop with a toggle rate of 0.1 at every data input, which loads the
+logic about twice as heavily: VDD 2.12% and VSS 2.38% for the base, 2.21% and
+2.49% at 869.6 ps, and 2.42% and 2.72% for the speed grade at 800 ps.
 
 Hand-off views
 --------------
