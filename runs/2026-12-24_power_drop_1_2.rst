@@ -12,9 +12,10 @@ The release 1.1 figures come from the runs old-power-base, old-power-eco and
 old-power-1250 (``--only power`` on the three databases of release 1.1,
 rebuilt from ``4e0ca3e``, which gave release-1.1's 123.7, 129.3 and
 140.3 mW again) and, for the drop, from release-1.1. The release 1.2 figures
-come from the working sign-off runs so-work-base, so-work-eco and
-so-work-1250 of the gated base (``make signoff SIGNOFF_RECORD=--record``, and
-the speed grade's run after its round 2).
+come from the working sign-off runs so-work-base and so-work-eco of the
+gated base (``make signoff SIGNOFF_RECORD=--record``) and so-work-1250-r2,
+the speed grade's run after its round 2. The clean run release-1.2 gave the
+same power and drop in every revision.
 
 The macros against the drop limit's assumption
 ----------------------------------------------

@@ -281,3 +281,21 @@ sign-off. Area is the design area that the tool reports (synthesis: standard cel
      - n/a
      - 22,496
      - :doc:`2026-12-24_eco_revisions_1_2`
+   * - so-work-1250-r2
+     - sign-off with --record, speed grade after round 2
+     - +7.7 (sign-off)
+     - 0
+     - +9.8 (sign-off)
+     - 0
+     - 0 (deck)
+     - 22,496
+     - :doc:`2026-12-24_eco_revisions_1_2`, :doc:`2026-12-24_power_drop_1_2`
+   * - release-1.2
+     - make signoff, three revisions
+     - +52.6 / +13.2 / +7.7 (sign-off)
+     - 0
+     - +9.8 (sign-off)
+     - 0
+     - 0 (deck)
+     - 22,496
+     - :doc:`2026-12-24_release_1_2`
