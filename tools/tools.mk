@@ -30,3 +30,6 @@ SIM_BENCH = $(SIM) -f $(2) --top $(1) --seed 1
 # skew bound of the clock tree builder
 PNR_CTS_SKEW_OPTION = -max_skew
 EQUIV_NETLISTS_TEMPLATE = tools/equiv_netlists.yaml.in
+
+# routing layers of single nets, sourced by the routing stage
+PNR_NET_LAYERS = tools/net_layers.tcl
