@@ -53,6 +53,14 @@ foreach scene $scenes {
   read_spef -corner $scene $out_dir/5_final.spef
 }
 
+# Read the constraints again for the reports. Read before the parasitics, the port budgets count from a reference
+# register picked on a tree without wires, 16 ps late at the slow corner on the base.
+set_mode func
+read_sdc $::env(LAYOUT_SDC)
+set_mode shift
+read_sdc $::env(LAYOUT_SHIFT_SDC)
+set_mode func
+
 # report every scene
 puts "final: extracted parasitics"
 report_design_area
