@@ -16,11 +16,14 @@ proc chain_flops {block number passed_cells} {
   }
 }
 
-# Find the flop whose SI pin a net reaches, directly or through buffers and inverters.
+# Find the flop whose SI pin a net reaches, directly or through buffers and inverters. Repair of a high-fanout
+# register can put nine of them between a flop and the next SI pin.
+set scan_trace_depth 16
+
 proc next_si {net passed_cells} {
   upvar $passed_cells passed
   set front [list [list $net {}]]
-  for {set depth 0} {$depth < 8 && [llength $front] > 0} {incr depth} {
+  for {set depth 0} {$depth < $::scan_trace_depth && [llength $front] > 0} {incr depth} {
     set later {}
     foreach item $front {
       lassign $item net cells
@@ -46,7 +49,7 @@ proc next_si {net passed_cells} {
 # Find the net that the first SI pin of a chain is on. The port's buffer and repair may stand in front of it.
 proc chain_input {block number} {
   set net [[$block findBTerm "scan_in\[$number\]"] getNet]
-  for {set depth 0} {$depth < 8} {incr depth} {
+  for {set depth 0} {$depth < $::scan_trace_depth} {incr depth} {
     set next ""
     foreach iterm [$net getITerms] {
       if {[[$iterm getMTerm] getName] eq "SI"} {
