@@ -9,6 +9,7 @@ BUILD := build
 include tools/tools.mk
 include flow/synth.mk
 include flow/layout.mk
+include flow/compact.mk
 include eco/grade1250.mk
 include flow/views.mk
 include eco/eco.mk

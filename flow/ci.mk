@@ -39,7 +39,8 @@ ci-signoff-bench:
 	  --only lock,design,bench,coverage,mutants,placement,goals --out $(CI_DIR)/signoff-bench
 
 ci-script-selftests:
-	$(MAKE) --no-print-directory bump-plan-check ir-judge-selftest eco-checks-selftest mutant-survivors-selftest \
+	$(MAKE) --no-print-directory bump-plan-check bump-plan-compact-check ir-judge-selftest eco-checks-selftest \
+	  mutant-survivors-selftest \
 	  gate-open-selftest
 
 ci-cases-check:

@@ -97,3 +97,8 @@ set sync_patterns {*sync*.meta* *sync*.stages*}
 set reset_ports {rst_n presetn}
 set scan_buffer BUFx4_ASAP7_75t_R
 set scan_tree_fanout 24
+
+# A derivative layout reads its own settings over these.
+if {[info exists ::env(LAYOUT_OVERLAY)] && $::env(LAYOUT_OVERLAY) ne ""} {
+  source $::env(LAYOUT_OVERLAY)
+}

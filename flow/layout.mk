@@ -3,14 +3,16 @@
 LAYOUT_DIR ?= $(BUILD)/layout
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
 LAYOUT_SDC ?= $(SDC_FUNC)
-LAYOUT_PICTURE := doc/images/$(TOP)_placed.png
+LAYOUT_PICTURE ?= doc/images/$(TOP)_placed.png
 OPENROAD ?= openroad
-LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC)
+LAYOUT_OVERLAY ?=
+LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC)$(if $(LAYOUT_OVERLAY), \
+  LAYOUT_OVERLAY=$(LAYOUT_OVERLAY))
 
 FLOORPLAN_INPUTS = $(LAYOUT_NETLIST) flow/config.tcl flow/floorplan.tcl flow/pdn.tcl flow/macro_place.py \
-  flow/flow_settings.py
+  flow/flow_settings.py scripts/bump_plan.py $(LAYOUT_OVERLAY)
 PLACE_INPUTS = $(LAYOUT_DIR)/1_floorplan.def $(LAYOUT_SDC) flow/config.tcl flow/place.tcl flow/scan_swap.tcl flow/scan_common.tcl \
-  flow/scan_stitch.tcl flow/sram_gates.tcl
+  flow/scan_stitch.tcl flow/sram_gates.tcl $(LAYOUT_OVERLAY)
 
 .PHONY: floorplan place picture check-floorplan FORCE
 FORCE:
@@ -52,7 +54,8 @@ $(LAYOUT_DIR)/2_place.odb: $(LAYOUT_DIR)/2_place.sha256
 $(LAYOUT_DIR)/2_place.def: $(LAYOUT_DIR)/2_place.odb
 
 check-floorplan: $(LAYOUT_DIR)/2_place.def
-	python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/2_place.def --settings flow/config.tcl
+	$(if $(LAYOUT_OVERLAY),LAYOUT_OVERLAY=$(LAYOUT_OVERLAY) )python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/2_place.def \
+	  --settings flow/config.tcl
 
 picture: $(LAYOUT_PICTURE)
 
@@ -67,13 +70,15 @@ $(LAYOUT_PICTURE): $(LAYOUT_DIR)/2_place.def scripts/layout_picture.tcl scripts/
 BACKEND_THREADS := 8
 LAYOUT_SHIFT_SDC ?= $(SDC_SHIFT)
 BACKEND_ENV = $(LAYOUT_ENV) LAYOUT_SHIFT_SDC=$(LAYOUT_SHIFT_SDC) LAYOUT_THREADS=$(BACKEND_THREADS) \
-  CTS_SKEW_OPTION=$(PNR_CTS_SKEW_OPTION)
-ROUTED_PICTURE := doc/images/$(TOP)_routed.png
+  CTS_SKEW_OPTION=$(PNR_CTS_SKEW_OPTION) NET_LAYERS_HOOK=$(PNR_NET_LAYERS)
+ROUTED_PICTURE ?= doc/images/$(TOP)_routed.png
 
-CTS_INPUTS = $(LAYOUT_DIR)/2_place.def $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) flow/config.tcl flow/cts.tcl flow/scan_common.tcl flow/scan_order.tcl flow/hold_classes.tcl flow/sram_gates.tcl
-ROUTE_INPUTS = $(LAYOUT_DIR)/3_cts.def $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) flow/config.tcl flow/route.tcl flow/hold_classes.tcl
-FINAL_INPUTS = $(LAYOUT_DIR)/4_route.def $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) flow/config.tcl flow/finish.tcl
-GDS_INPUTS = $(LAYOUT_DIR)/5_final.def flow/config.tcl flow/gds.py
+CTS_INPUTS = $(LAYOUT_DIR)/2_place.def $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) flow/config.tcl flow/cts.tcl flow/scan_common.tcl flow/scan_order.tcl flow/hold_classes.tcl flow/sram_gates.tcl \
+  $(LAYOUT_OVERLAY)
+ROUTE_INPUTS = $(LAYOUT_DIR)/3_cts.def $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) flow/config.tcl flow/route.tcl flow/hold_classes.tcl \
+  flow/channel_zones.tcl $(PNR_NET_LAYERS) $(LAYOUT_OVERLAY)
+FINAL_INPUTS = $(LAYOUT_DIR)/4_route.def $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) flow/config.tcl flow/finish.tcl $(LAYOUT_OVERLAY)
+GDS_INPUTS = $(LAYOUT_DIR)/5_final.def flow/config.tcl flow/gds.py $(LAYOUT_OVERLAY)
 
 .PHONY: cts route final clock-report slvt-share setup-headroom picture-routed
 
@@ -116,7 +121,7 @@ $(LAYOUT_DIR)/5_final.odb: $(LAYOUT_DIR)/5_final.sha256
 
 $(LAYOUT_DIR)/5_final.def $(LAYOUT_DIR)/5_final.v $(LAYOUT_DIR)/5_final.spef: $(LAYOUT_DIR)/5_final.odb
 
-GDS_COMMAND = python3 flow/gds.py --settings flow/config.tcl
+GDS_COMMAND = $(if $(LAYOUT_OVERLAY),LAYOUT_OVERLAY=$(LAYOUT_OVERLAY) )python3 flow/gds.py --settings flow/config.tcl
 
 $(LAYOUT_DIR)/5_final_gds.sha256: $(LAYOUT_DIR)/5_final.odb FORCE
 	$(call layout_hash,$(GDS_INPUTS),$(GDS_COMMAND))

@@ -9,7 +9,9 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts"))
 from flow_settings import Settings  # noqa: E402
+from bump_plan import PlanError as BumpError, edge_strips  # noqa: E402
 
 
 PIN_DEPTH = 0.24
@@ -94,6 +96,8 @@ def outline(settings, facts, log):
 
     height = snap(math.sqrt(core / aspect), grid_y)
     width = snap(core / height, grid_x)
+    if "die_area_limit" in settings.values:
+        width, height = search_outline(settings, core, aspect, grid_x, grid_y, log)
     log.append("standard cells from synthesis      %9.1f um2" % cells)
     log.append("scan flops over plain flops        %9.1f um2" % scan)
     log.append("placement growth %4.1f %%           %9.1f um2" % (100 * settings.number("placement_growth"), growth))
@@ -105,6 +109,42 @@ def outline(settings, facts, log):
                % (width, height, width / height, grid_x, grid_y, width * height,
                   100 * (cells + scan + growth + taps + macros) / (width * height)))
     return width, height, grid_x, grid_y
+
+
+def search_outline(settings, core, aspect, grid_x, grid_y, log):
+    """The grid core nearest the target area within the die area limit, the aspect bounds and the pad strip limit."""
+    margin = settings.number("core_margin")
+    limit = settings.number("die_area_limit")
+    spread = settings.number("aspect_tolerance") * aspect
+    strip_limit = settings.number("pad_strip_limit")
+    pitch, size = settings.number("bump_pitch"), settings.number("bump_size")
+    best = None
+    rows = int(math.sqrt(core / (aspect - spread)) / grid_y) + 2
+    for row in range(int(math.sqrt(core / (aspect + spread)) / grid_y) - 1, rows + 1):
+        height = round(row * grid_y, 3)
+        for column in range(int(core / height / grid_x) - 40, int(core / height / grid_x) + 41):
+            width = round(column * grid_x, 3)
+            die_width, die_height = width + 2 * margin, height + 2 * margin
+            if die_width * die_height > limit or abs(die_width / die_height - aspect) > spread:
+                continue
+            try:
+                strips = edge_strips(die_width, margin, pitch, size) + edge_strips(die_height, margin, pitch, size)
+            except BumpError:
+                continue
+            if max(strips) > strip_limit:
+                continue
+            # Prefer the aspect nearest the plan among cores within half a percent of the target area.
+            key = (int(abs(width * height - core) / (0.005 * core)), abs(die_width / die_height - aspect))
+            if best is None or key < best[0]:
+                best = (key, width, height, strips)
+    if best is None:
+        raise PlanError("no core on the %.3f x %.3f grid fits a %.1f um2 die at %.2f +- %.2f:1 with pad strips up to "
+                        "%.1f um" % (grid_x, grid_y, limit, aspect, spread, strip_limit))
+    _, width, height, strips = best
+    log.append("outline search: die %.3f x %.3f um = %.1f um2 (limit %.1f), pad strips %s um (limit %.1f)"
+               % (width + 2 * margin, height + 2 * margin, (width + 2 * margin) * (height + 2 * margin), limit,
+                  " ".join("%.1f" % strip for strip in strips), strip_limit))
+    return width, height
 
 
 def place_macros(settings, facts, width, height, grid_x, grid_y, margin):
@@ -392,7 +432,7 @@ def main():
 
         # The outline is frozen. A netlist that sizes another one keeps the frozen outline as long as its
         # expected utilization stays within the tolerance of the target.
-        if any(abs(got - want) > 0.0005 for got, want in zip(die, frozen)):
+        if frozen and any(abs(got - want) > 0.0005 for got, want in zip(die, frozen)):
             total = float(re.search(r"total after placement +([0-9.]+)", "\n".join(log)).group(1))
             width, height = frozen[0] - 2 * margin, frozen[1] - 2 * margin
             expected = 100 * total / (width * height)

@@ -28,6 +28,16 @@ set_dont_use [lsearch -all -inline -not $place_dont_use *_SL]
 # Keep signals and the clock below M8. M8 and M9 carry only the supply mesh.
 set_routing_layers -signal [join $signal_layers -] -clock M5-M7
 
+# Keep the crossbar nets at the peak zones of the channels on the upper layers, where a layout's settings ask for it.
+if {[info exists zone_peak_share]} {
+  source $flow_dir/channel_zones.tcl
+  source $::env(NET_LAYERS_HOOK)
+  set block [ord::get_db_block]
+  set zone_nets [channel_zone_nets $block [channel_rectangles $block $macro_halo $pin_access] $zone_crossbar_patterns \
+    $zone_peak_share $out_dir/reports/4_route_zones.rpt]
+  puts "route: [route_nets_on_layers $zone_nets $zone_layers] crossbar nets at peak zones kept to $zone_layers"
+}
+
 # Route globally. An overflow stops the stage here, since detailed routing cannot close it.
 global_route -congestion_report_file $out_dir/reports/4_route_congestion.rpt -verbose
 

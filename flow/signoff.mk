@@ -1,17 +1,18 @@
-# Sign-off of both revisions
+# Sign-off of the revisions and the compact derivative
 
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
 OWN_CHECKS := scan-shift-final reset-x clock-report gate-checks slvt-share setup-headroom check-floorplan-final ir-check
 
 .PHONY: signoff signoff-tool signoff-own $(addprefix own-,$(OWN_CHECKS))
 
-# Rebuild the three revisions to GDS, then run the sign-off command on each, every own check, the mutant proofs
-# and the survivors' check, and build the views, even after a failure, so that one run lists all misses. Two
-# sign-off runs go side by side at most, since three do not fit in memory, and the third starts when one ends.
+# Rebuild the three revisions and the compact derivative to GDS, then run the sign-off command on each, every own
+# check, the mutant proofs and the survivors' check, and build the views, even after a failure, so that one run lists
+# all misses. Two sign-off runs go side by side at most, since three do not fit in memory, and the next starts when
+# one ends.
 # Each run and the proofs keep their log in the sign-off folder.
-SIGNOFF_REVISIONS := base eco 1250
+SIGNOFF_REVISIONS := base compact eco 1250
 
-signoff: final eco eco1250
+signoff: final eco eco1250 compact
 	@mkdir -p $(BUILD)/signoff
 	@status=0; \
 	$(MAKE) --no-print-directory -k -j 2 $(SIGNOFF_REVISIONS:%=signoff-run-%) > $(BUILD)/signoff/runs.log 2>&1 & runs=$$!; \
@@ -19,6 +20,7 @@ signoff: final eco eco1250
 	$(MAKE) --no-print-directory signoff-own || status=1; \
 	$(MAKE) --no-print-directory signoff-eco-own || status=1; \
 	$(MAKE) --no-print-directory signoff-1250-own || status=1; \
+	$(MAKE) --no-print-directory signoff-compact-own || status=1; \
 	$(MAKE) --no-print-directory eco-round0 eco-timing eco1250-round0 eco1250-timing || status=1; \
 	$(MAKE) --no-print-directory views views-check || status=1; \
 	wait $$runs || status=1; \
@@ -40,6 +42,11 @@ SIGNOFF_RECORD ?=
 signoff-run-base:
 	$(MAKE) --no-print-directory signoff-tool SIGNOFF_FLAGS="$(SIGNOFF_BASE_FLAGS) $(SIGNOFF_RECORD)" \
 	  > $(BUILD)/signoff/base.log 2>&1
+
+# The derivative is a product of its own and is released like the base.
+signoff-run-compact:
+	$(MAKE) --no-print-directory signoff-compact-tool SIGNOFF_FLAGS="--release $(SIGNOFF_RECORD)" \
+	  > $(BUILD)/signoff/compact.log 2>&1
 
 signoff-run-eco:
 	$(MAKE) --no-print-directory signoff-eco-tool SIGNOFF_FLAGS="$(SIGNOFF_RECORD)" > $(BUILD)/signoff/eco.log 2>&1
@@ -108,8 +115,10 @@ IR_INPUT_ACTIVITY := 0.1
 IR_PERIOD_PS ?= 909.0
 
 .PHONY: ir-check
+IR_BUMP_PLAN ?= python3 scripts/bump_plan.py --toml signoff/$(TOP)_sources.toml
+
 ir-check: $(IR_DB)
-	python3 scripts/bump_plan.py --toml signoff/$(TOP)_sources.toml --check --vsrc $(IR_OUT)/sources
+	$(IR_BUMP_PLAN) --check --vsrc $(IR_OUT)/sources
 	IR_DB=$(IR_DB) IR_SPEF=$(IR_SPEF) IR_OUT=$(IR_OUT) IR_SOURCES=$(IR_OUT)/sources \
 	  IR_INPUT_ACTIVITY=$(IR_INPUT_ACTIVITY) IR_PERIOD_PS=$(IR_PERIOD_PS) LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_THREADS=$(BACKEND_THREADS) \
 	  $(PNR) $(PNR_LOG) $(IR_OUT)/ir_check.log scripts/ir_check.tcl > /dev/null

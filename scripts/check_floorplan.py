@@ -9,7 +9,9 @@ import sys
 from collections import defaultdict
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from flow_settings import Settings  # noqa: E402
+from bump_plan import edge_strips  # noqa: E402
 
 ORIENTATIONS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90",
                 "FE": "MY90"}
@@ -270,6 +272,29 @@ def check_utilization(check, settings, layout, core):
         problems.append("utilization %.1f %% is outside %.1f +- %.1f %%" % (utilization, target, tolerance))
     check.result("utilization", problems, "%.1f %% of a %.0f um2 core, target %.1f +- %.1f %%"
                  % (utilization, core_area, target, tolerance))
+
+
+def check_outline(check, settings, layout, die):
+    """A derivative's outline against its die area limit, aspect bounds and pad strip limit."""
+    width, height = (die[2] - die[0]) / layout.unit, (die[3] - die[1]) / layout.unit
+    limit = settings.number("die_area_limit")
+    aspect = settings.number("aspect_ratio")
+    spread = settings.number("aspect_tolerance") * aspect
+    margin, pitch, size = (settings.number(name) for name in ("core_margin", "bump_pitch", "bump_size"))
+    strips = edge_strips(width, margin, pitch, size) + edge_strips(height, margin, pitch, size)
+    problems = []
+    if width * height > limit:
+        problems.append("die %.3f x %.3f um = %.1f um2 exceeds %.1f um2" % (width, height, width * height, limit))
+    if abs(width / height - aspect) > spread:
+        problems.append("aspect %.3f:1 is outside %.2f +- %.2f" % (width / height, aspect, spread))
+    if max(strips) > settings.number("pad_strip_limit"):
+        problems.append("pad strips %s um exceed %.1f um" % (" ".join("%.1f" % strip for strip in strips),
+                                                             settings.number("pad_strip_limit")))
+    frozen = settings.numbers("frozen_outline")
+    if frozen and any(abs(got - want) > 0.0005 for got, want in zip((width, height), frozen)):
+        problems.append("die %.3f x %.3f um is not the frozen %.3f x %.3f" % (width, height, *frozen))
+    check.result("outline", problems, "die %.3f x %.3f um = %.1f um2, %.3f:1, pad strips up to %.1f um"
+                 % (width, height, width * height, width / height, max(strips)))
 
 
 def overlaps(first, second):
@@ -555,7 +580,8 @@ def main():
     args = parser.parse_args()
     check = Check()
     try:
-        progress("reading %s" % args.settings)
+        overlay = os.environ.get("LAYOUT_OVERLAY", "")
+        progress("reading %s%s" % (args.settings, " with " + overlay if overlay else ""))
         settings = Settings(args.settings)
         lefs = [settings.text("tech_lef")] + settings.words("cell_lefs") + settings.words("macro_lefs")
         progress("reading %d LEF files" % len(lefs))
@@ -574,6 +600,8 @@ def main():
         die = design["die"]
         macro_names = [n for n, c in layout.components.items() if macros[c["master"]]["class"].startswith("BLOCK")]
         check_utilization(check, settings, layout, core)
+        if "die_area_limit" in settings.values:
+            check_outline(check, settings, layout, die)
         check_keepouts(check, settings, layout, core, macro_names)
         check_pins(check, settings, layout, die)
         check_macros(check, settings, layout, core, macro_names)
