@@ -1,7 +1,7 @@
 # Hand-off views
 
 VIEWS_DIR ?= $(BUILD)/views
-VIEWS_REVISIONS ?= base eco 1250
+VIEWS_REVISIONS ?= base eco 1250 compact
 VIEWS_CORNERS := slow typical fast
 VIEWS_MODES := func shift
 VIEWS_UNDRIVEN_SDC := $(VIEWS_DIR)/sdc/$(TOP)_func_undriven.sdc
@@ -26,6 +26,15 @@ VIEWS_1250_DIR ?= $(GRADE_DIR)
 VIEWS_1250_STAGE ?= $(notdir $(GRADE_FINAL))
 VIEWS_1250_PERIOD ?= $(GRADE_PERIOD_PS)
 VIEWS_1250_OUT ?= $(VIEWS_DIR)/1250
+
+# compact derivative, 1.10 GHz, built as hirta_mtm and renamed after sign-off
+COMPACT_DIR ?= $(BUILD)/compact
+VIEWS_COMPACT_DIR ?= $(COMPACT_DIR)
+VIEWS_COMPACT_STAGE ?= 5_final
+VIEWS_COMPACT_PERIOD ?= 909.0
+VIEWS_COMPACT_OUT ?= $(VIEWS_DIR)/compact/signed
+VIEWS_COMPACT_NAME ?= $(TOP)_compact
+VIEWS_COMPACT_RENAMED ?= $(VIEWS_DIR)/compact
 
 .PHONY: views views-check
 
@@ -126,3 +135,25 @@ endef
 $(eval $(call views_revision,base,BASE))
 $(eval $(call views_revision,eco,ECO))
 $(eval $(call views_revision,1250,1250))
+$(eval $(call views_revision,compact,COMPACT))
+
+# Rename the compact views into their own cell name. The sign-off command judges the layout as hirta_mtm, so only
+# the hand-off copies change, and the top cannot pair a view of one footprint with one of the other.
+VIEWS_COMPACT_VIEWS = $(addprefix $(VIEWS_COMPACT_RENAMED)/$(VIEWS_COMPACT_NAME),.gds .lef .v \
+  $(VIEWS_CORNERS:%=_%.lib) $(VIEWS_CORNERS:%=_%.spef) $(VIEWS_MODES:%=_%.sdc))
+
+.PHONY: views-check-compact-renamed
+
+views-compact: $(VIEWS_COMPACT_VIEWS)
+
+$(VIEWS_COMPACT_VIEWS): $(VIEWS_COMPACT_RENAMED)/$(VIEWS_COMPACT_NAME)%: $(VIEWS_COMPACT_OUT)/$(TOP)% scripts/views_rename.py
+	@mkdir -p $(@D)
+	python3 scripts/views_rename.py --old $(TOP) --new $(VIEWS_COMPACT_NAME) $< $@.part
+	@mv $@.part $@
+
+# one cell name across the renamed views, each equal to its signed-off view but for the name
+views-check-compact: views-check-compact-renamed
+
+views-check-compact-renamed: | $(if $(filter views views-compact,$(MAKECMDGOALS)),views-compact)
+	python3 scripts/views_check.py --dir $(VIEWS_COMPACT_RENAMED) --top $(VIEWS_COMPACT_NAME) --corners $(VIEWS_CORNERS) \
+	  --modes $(VIEWS_MODES) --signed $(VIEWS_COMPACT_OUT) --signed-top $(TOP)
