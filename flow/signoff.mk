@@ -124,3 +124,15 @@ ir-check: $(IR_DB)
 	  $(PNR) $(PNR_LOG) $(IR_OUT)/ir_check.log scripts/ir_check.tcl > /dev/null
 	@grep -E '^(Total|Macro)' $(IR_OUT)/power.rpt
 	python3 scripts/ir_judge.py $(IR_OUT)
+
+# Router against sign-off setup slack on the 200 worst endpoints, functional mode, slow corner, of a routed layout
+# and the sign-off command's run on it
+SLACK_LAYOUT ?= $(LAYOUT_DIR)
+SLACK_SIGNOFF ?= $(SIGNOFF_OUT)
+
+.PHONY: slack-compare
+slack-compare:
+	@mkdir -p $(SLACK_LAYOUT)/reports
+	SLACK_DB=$(SLACK_LAYOUT)/5_final.odb SLACK_SPEF=$(SLACK_LAYOUT)/5_final.spef SLACK_SDC=$(SDC_FUNC) \
+	  SLACK_OUT=$(SLACK_LAYOUT)/reports/router_setup_slow.txt $(PNR) scripts/slack_endpoints.tcl > /dev/null
+	python3 scripts/slack_compare.py $(SLACK_LAYOUT)/reports/router_setup_slow.txt $(SLACK_SIGNOFF)/timing/func/SS/sta.tsv
