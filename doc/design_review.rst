@@ -289,3 +289,120 @@ its port's own enable. Its review gave four findings.
      - The clock target is the macro pin, through its gate.
      - the own insertion and skew check over every clk sink, the 24 macro
        pins included (``make clock-report``)
+
+Release 1.3: compact derivative
+-------------------------------
+
+The plan's section on the compact derivative was reviewed in one pass, given
+the requirements and the whole plan, hunting faults against the budgets. Each
+finding was checked against the scripts and figures as built, and the plan was
+changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - 15
+     - The derivative would include the base's sign-off sources, whose feed
+       points come from the base outline. Nine VSS points at x = 252.56 um lie
+       outside a 245 um die, and no other column matches the derivative's
+       25 um grid. The own drop check reads the same settings. The sources
+       cannot be regenerated in place, because the three released revisions
+       and the bump plan check in CI use them.
+     - high
+     - The derivative has its own settings overlay (``flow/compact.tcl``:
+       outline, utilization target, grid pitch) and its own generated bump
+       sources (``make bump-plan-compact``) and floorplan check. The base's
+       settings, sources and checks are unchanged, and the released databases
+       rebuild byte for byte.
+     - ``make bump-plan-compact-check`` beside ``make bump-plan-check`` in
+       CI; the sign-off command's drop check and ``make compact-ir-check`` on
+       the derivative; the base DEFs of a clean ``make signoff`` compared with
+       release 1.2's (``runs/2026-12-24_release_1_3.rst``)
+   * - 16
+     - The own drop check has little room. It reads 2.38% on VSS on the base,
+       and the area factor of 1.25 alone gives 2.98%. At a die width of
+       245.0 um the outermost pads feed a 60 um edge strip against 48.8 um in
+       the base, and the drop in such a strip grows with its length squared,
+       about 1.9 times.
+     - medium
+     - The outline search keeps every pad strip within 48.8 um (35.2 and
+       43.5 um as built), and the own drop check ran on the placed and on the
+       routed derivative before the outline was fixed. The routed check read
+       3.07% on VSS at the base's grid. Straps wider than 1.6 um cut the
+       core's rails off the grid, so the M8 and M9 straps were brought closer
+       instead (8.64 um for each net against 10.8 um).
+     - ``make compact-ir-check`` and the sign-off command's ``ir`` check on
+       the routed derivative (``runs/2026-12-24_compact_derivative.rst``). The
+       check of the placed layout does not serve, as that record says.
+   * - 17
+     - The floorplan scripts and the CI floorplan check hold utilization to
+       47 +- 3%, so a 59% derivative fails them, and the target sits in the
+       settings that the base rebuilds from.
+     - medium
+     - The derivative is a product of its own, with its own utilization
+       target and tolerance (59 +- 3%) in its overlay and its own floorplan
+       check, which adds the outline limits. The base keeps the
+       specification's 47% and its frozen outline.
+     - ``make compact-check-floorplan`` on the placed DEF and
+       ``make compact-check-floorplan-final`` on the final one, both in
+       ``make signoff``; the base's floorplan check unchanged in CI
+   * - 18
+     - With the same top module, the derivative's LEF, Liberty and GDS would
+       all be ``hirta_mtm`` at another size and with other pin positions, and
+       a top could pair one footprint's LEF with the other's GDS.
+     - low
+     - The derivative's views carry the cell name ``hirta_mtm_compact`` in
+       every view. They are renamed from the signed-off views after sign-off.
+     - ``make views-check`` on the derivative: one cell name across GDS,
+       LEF, Liberty, netlist, SPEF and SDC, and each view equal to its
+       signed-off view but for the name
+   * - 19
+     - The goal of 40,040 um2 is 1.7 um2 looser than 80% of the base's
+       50,047.9 um2.
+     - low
+     - The goal is 40,038 um2.
+     - the derivative's sign-off goals (``signoff/hirta_mtm_compact.toml``)
+
+Faults found while the derivative was built:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - 20
+     - The final stage read its constraints before the parasitics, so the
+       port budgets counted from a reference register picked on a tree
+       without wires, 16 ps late at the slow corner. Every clk input path read
+       15.6 ps short in its reports (+43.3 ps on the base against +50.4 ps).
+     - low
+     - The final stage reads the constraints of both modes again after the
+       parasitics. The database, DEF, netlist and SPEF are written before,
+       so they do not change.
+     - ``runs/2026-12-24_router_signoff_correlation.rst``
+   * - 21
+     - The plan's floorplan section said that crossbar nets at the peak zones
+       of the bank channels are moved up to M5 to M7. The base's routing
+       stage never did so.
+     - low
+     - The base stays as released. The derivative's routing stage applies
+       the zone view to its engine bands and bank pin channels.
+     - ``build/compact/reports/4_route_zones.rpt`` of the derivative
+   * - 22
+     - The scan order step followed a chain through at most eight buffers
+       and inverters. On the derivative, repair put nine between a
+       high-fanout flop and the next SI pin, and the clock tree stage stopped.
+     - low
+     - The step follows up to 16.
+     - the clock tree stage of the derivative, and the scan shift through
+       all 16 chains on its final netlist

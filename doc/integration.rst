@@ -380,3 +380,44 @@ Note these limits when you use the views:
 * The kit has one set of extraction rules, so the three SPEF views are the
   same file, in every revision. The corners differ only in their cell
   libraries.
+
+Compact derivative
+------------------
+
+The compact derivative ``hirta_mtm_compact`` is the base's function, ports,
+clocks and port budgets at 1.10 GHz in 79.4% of its area (see the
+specification's section on it). It is not pin compatible with the base: the
+outline is 245.376 x 162.000 um, the pins keep their edges and their order
+but stand closer together, and the supply straps of M8 and M9 stand 8.64 um
+apart for each net. Every view carries the cell name ``hirta_mtm_compact``,
+so that no view of one footprint can be paired with one of the other, and
+``make views`` writes them to ``build/views/compact``. Each is the view that
+sign-off judged under the module name ``hirta_mtm``, renamed, and the views
+check of the derivative shows that they differ from those by the name alone.
+
+The pin map below was read from ``hirta_mtm_compact.lef``. Every pin shape is
+0.24 um deep and 0.024 um wide, and positions run along the edge from the
+south-west corner.
+
+=====  =====================================  =====  =====  ================  ==========
+Edge   Pins                                   Count  Layer  Span (um)         Pitch (um)
+=====  =====================================  =====  =====  ================  ==========
+west   ``track_*``                            131    M4     y 7.7 to 154.3    1.13
+south  ``stub_*``                             67     M5     x 8.6 to 236.8    3.46
+east   ``cand_*``                             67     M4     y 8.3 to 153.8    2.20
+north  ``apb_*``                              85     M5     x 7.6 to 118.2    1.32
+north  ``clk``, ``pclk``, ``rst_n``,          4      M5     x 121.1 to 124.2  1.0 to 1.1
+       ``presetn``
+north  ``scan_*``                             34     M5     x 128.0 to 236.9  3.30
+=====  =====================================  =====  =====  ================  ==========
+
+The valid, last and ready pins of each stream sit at the middle of their edge
+(``track_*`` at y 79.9 to 82.1 um, ``cand_*`` at y 78.8 to 83.2 um,
+``stub_*`` at x 119.9 to 125.4 um). The north and south edges have no pins
+over the two table pairs at x 66 to 83 um and 162 to 179 um.
+
+The pads of the derivative stand on the same 25 um grid, centred on its
+outline: columns at x 10.188 + 25 k um (k = 0 to 9) and rows at
+y 18.5 + 25 k um (k = 0 to 5), VDD on even columns and rows and VSS on odd
+ones, 15 sites a rail. ``signoff/hirta_mtm_compact_sources.toml`` lists the
+feed points.

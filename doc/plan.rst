@@ -721,12 +721,13 @@ its engine's logic.
 
 Every macro has a standard-cell keep-out of 2 um on its sides without pins and
 of 6 um along its pin edge. The 6 um channel gives the 211 pins of a bank room
-to escape on M3 to M5. Crossbar nets that cross the peak zones of these
-channels are the ones moved up to M5 to M7, following the zone view of channel
-density in M.-S. Lin et al., "Channel density reduction by routing over the
-cells" (IEEE Transactions on Computer-Aided Design, vol. 10, no. 8, 1991),
-section III, Zone representation. Only a net taken out of a zone at the
-channel's peak density lowers that density.
+to escape on M3 to M5. The base routes every signal net on M2 to M7. The compact derivative, whose
+engine bands are narrower, keeps the crossbar nets that cross the peak zones
+of its channels on M5 to M7, following the zone view of channel density in
+M.-S. Lin et al., "Channel density reduction by routing over the cells"
+(IEEE Transactions on Computer-Aided Design, vol. 10, no. 8, 1991), section
+III, Zone representation. Only a net taken out of a zone at the channel's
+peak density lowers that density.
 
 =========  =================================================  ===============
 Edge       Pins                                               Layer
@@ -858,3 +859,105 @@ goal to the same locked limits. Its WNS, TNS and touched instances are recorded
 in the run table. The base scripts are not changed, so the base database can
 always be rebuilt. Any change to the RTL or the tests would be a patch applied
 to a copy, and none is planned.
+
+.. _compact:
+
+Compact derivative
+------------------
+
+The compact derivative is the same frozen RTL and synthesized netlist, with
+the same constraints, clocks, port budgets and 1.10 GHz targets, in at most
+80% of the base's area. The correlator carries twelve instances, so the area
+of one counts twelve times. It is a product of its own, with the cell name
+``hirta_mtm_compact`` in every hand-off view and its own pin positions, and
+it is not pin compatible with the base. No ECO revision is built on it.
+
+The derivative's settings are an overlay on the flow's settings
+(``flow/compact.tcl``, read when ``LAYOUT_OVERLAY`` names it). The base's
+settings, bump sources and checks are unchanged, so its databases rebuild as
+released.
+
+Outline
+~~~~~~~
+
+Cells, scan flops, growth, taps and macros come to 22,515 um2 after placement
+(13,950.7 + 2,058.8 + 1,280.8 + 168.6 + 5,056.1 um2, the same netlist as the
+base). At a utilization target of 59% the core is 38,161 um2. The macro plan
+searches the placement grid (0.432 x 2.160 um) for the core nearest that area
+within three bounds:
+
+- a die of at most 40,038 um2, 80% of the base's 50,047.9 um2,
+- an aspect of 1.5 +- 5%,
+- no strip longer than the base's 48.8 um between the outermost pads of a
+  rail and the die edge.
+
+The pads stand on a 25 um grid centred on the outline, and each rail takes
+every second column and row. The column count steps from 8 to 10 at a die
+width of 245.32 um. Below that width the outer strip is about 60 um (59.4 um
+at the 243.7 um that 59% at exactly 1.5:1 would give), and the drop in such a
+strip grows with its length squared. The search therefore lands just above
+the step:
+
+==============================  ===========================  ===========================
+Item                            Base                         Compact derivative
+==============================  ===========================  ===========================
+die                             272.592 x 183.600 um         245.376 x 162.000 um
+die area                        50,047.9 um2                 39,750.9 um2 (79.4%)
+core                            268.272 x 179.280 um         241.056 x 157.680 um
+aspect                          1.485:1                      1.515:1
+utilization target              47 +- 3%                     59 +- 3%
+pad strips, west and east       48.8 um                      35.2 um
+pad strips, south and north     54.3 um                      43.5 um
+bump sites a rail               15                           15
+M8 and M9 strap pitch a net     10.8 um                      8.64 um
+==============================  ===========================  ===========================
+
+The outline was fixed in the overlay once the search had found it and the
+own drop check had run on the routed layout.
+
+Floorplan
+~~~~~~~~~
+
+The macro plan is the base's, run on the new outline. The banks stand in one
+row across the middle (y 64.8 to 98.4 um), the tables flush with the north
+and south edges, and the engine logic in the bands between them. With 157.7
+um of core height, the tables (42.0 um) and the bank row (33.6 um) with their
+keep-outs leave bands of 17.3 um (north, y 99.5 to 116.8 um) and 18.5 um
+(south, y 45.2 to 63.7 um), against 28.1 and 29.3 um in the base. The
+channels along the bank pin edges keep the base's width. Pins keep their
+edges and their order.
+
+Every crossbar request and return wire crosses one of the bands, so the
+routing stage applies the zone view of channel density (see
+:ref:`the floorplan <floorplan>`) to each band, with its columns along x,
+and to each bank pin channel, with its columns along y. A net enters a
+channel where its terminals' box overlaps it, and spans the box along the
+columns. Zones at 90% of a channel's peak density or more count as the
+peak. The crossbar nets are the nets of the crossbar's request and return
+registers, since flat synthesis leaves its gates no module name. Those that
+cross a peak zone are kept to M5 to M7, and the routing stage writes the
+zones of every channel to ``reports/4_route_zones.rpt``.
+
+Power grid and drop
+~~~~~~~~~~~~~~~~~~~
+
+The power at the workload is about the base's over 80% of the area, so the
+current density rises by a quarter. The own drop check at a toggle rate of
+0.1 read 2.38% on VSS on the base, and 1.25 times that is 2.98%, against the
+3% limit. On the routed derivative with the base's grid it read 2.29% on VDD
+and 3.07% on VSS. Straps wider than 1.6 um cut the core's VSS rails off the
+grid in the grid builder, so the M8 and M9 straps stand closer instead, 8.64
+um apart for each net against 10.8 um, which gives them a quarter more metal.
+The bump plan of the derivative (``make bump-plan-compact``) lays its feed
+points on those straps.
+
+Timing and clocks
+~~~~~~~~~~~~~~~~~
+
+The base's timing plan holds unchanged: the 40 ps setup repair margin, at most
+22% SLVT, the same port budgets, and insertion and skew within 350 and 80 ps
+over every clk sink, the 24 gated macro pins included. The router's setup
+slack was compared with the sign-off command's on the base's 200 worst
+endpoints (``make slack-compare``). The router reads 7.8 ps pessimistic on
+average and at most 5.3 ps optimistic, on an SRAM read path, so the 40 ps
+margin stands.

@@ -299,3 +299,30 @@ sign-off. Area is the design area that the tool reports (synthesis: standard cel
      - 0 (deck)
      - 22,496
      - :doc:`2026-12-24_release_1_2`
+   * - correlation-1.2
+     - router against sign-off timing on the released base
+     - +50.4 router / +52.6 sign-off
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 22,496
+     - :doc:`2026-12-24_router_signoff_correlation`
+   * - compact-1
+     - routed, derivative on the base's grid
+     - +54.2 (global route)
+     - 0
+     - +10.8
+     - 0
+     - 0 (router)
+     - 22,553
+     - :doc:`2026-12-24_compact_derivative`
+   * - compact-2
+     - routed, derivative, M8 and M9 at 8.64 um
+     - +64.1
+     - 0
+     - +10.4
+     - 0
+     - 0 (router)
+     - 22,553
+     - :doc:`2026-12-24_compact_derivative`
