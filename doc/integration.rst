@@ -421,3 +421,24 @@ outline: columns at x 10.188 + 25 k um (k = 0 to 9) and rows at
 y 18.5 + 25 k um (k = 0 to 5), VDD on even columns and rows and VSS on odd
 ones, 15 sites a rail. ``signoff/hirta_mtm_compact_sources.toml`` lists the
 feed points.
+
+The sign-off command's power of the derivative at the workload, typical
+corner, 909 ps, split by ``scripts/power_split.py`` (working build, run
+compact-2), is about the base's. Its clock network has 1,715 cells against
+1,092 and draws 1.1 mW more.
+
+===================  ==============  ==============
+Part                 Derivative      Base
+===================  ==============  ==============
+each table           0.41 mW         0.41 mW
+each bank            3.58 to 3.66    3.62 mW (mean)
+                     mW
+SRAM clock gates     0.17 mW         0.17 mW
+clock network        13.43 mW        12.31 mW
+registers            30.68 mW        30.50 mW
+other logic          7.18 mW         7.25 mW
+total                83.7 mW         82.5 mW
+===================  ==============  ==============
+
+Its static drop is 1.61% on VDD and 1.64% on VSS by the sign-off command,
+and 2.96% and 2.20% by the own check at a toggle rate of 0.1, against 3%.

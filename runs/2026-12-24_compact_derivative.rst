@@ -91,3 +91,19 @@ The derivative's floorplan check was seen to fail on the base's placed DEF
 (utilization 46.0% outside 59 +- 3%, die area 50,047.9 um2 over 40,038 um2,
 pad strips of 54.3 um, not the frozen outline), and its bump plan check on a
 copy of its sources with one feed point moved by 0.5 um.
+
+Sign-off timing against the router
+----------------------------------
+
+The sign-off command's run on try 4 (``--release``, working build) read
+setup +70.3 ps and hold +10.2 ps over both modes and three corners, power
+83.7 mW at the workload and a drop of 1.61% on VDD and 1.64% on VSS.
+``make slack-compare`` on the derivative::
+
+    difference router - sign-off: mean -9.34 ps, standard deviation 6.34 ps
+    router most optimistic:  +3.59 ps at g_engine[3].u_engine.p1[72]$_DFFE_PP_/D (router 104.08, sign-off 100.49)
+    router most pessimistic: -29.06 ps at g_engine[4].u_engine.credits[2]$_DFF_P_/D (router 75.53, sign-off 104.59)
+    worst slack: router 64.14 ps, sign-off 70.28 ps
+
+As on the base, the router is pessimistic on register paths and at most a few
+picoseconds optimistic on SRAM read paths, within the 40 ps repair margin.
