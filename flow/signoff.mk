@@ -35,8 +35,10 @@ signoff: final eco eco1250 compact
 # one sign-off run a revision, with its log
 .PHONY: $(SIGNOFF_REVISIONS:%=signoff-run-%)
 # The base is released, so its run applies the release bars, under which nothing may be open. SIGNOFF_RECORD=--record
-# makes every run write its figures to runs/signoff.csv, after a change that moves them.
-SIGNOFF_BASE_FLAGS ?= --release
+# makes every run write its figures to runs/signoff.csv, after a change that moves them. The command takes --record
+# only in a run without --release, since a release run compares its figures with the record.
+SIGNOFF_RELEASE = $(if $(strip $(SIGNOFF_RECORD)),,--release)
+SIGNOFF_BASE_FLAGS ?= $(SIGNOFF_RELEASE)
 SIGNOFF_RECORD ?=
 
 signoff-run-base:
@@ -45,7 +47,7 @@ signoff-run-base:
 
 # The derivative is a product of its own and is released like the base.
 signoff-run-compact:
-	$(MAKE) --no-print-directory signoff-compact-tool SIGNOFF_FLAGS="--release $(SIGNOFF_RECORD)" \
+	$(MAKE) --no-print-directory signoff-compact-tool SIGNOFF_FLAGS="$(SIGNOFF_RELEASE) $(SIGNOFF_RECORD)" \
 	  > $(BUILD)/signoff/compact.log 2>&1
 
 signoff-run-eco:
