@@ -107,3 +107,14 @@ setup +70.3 ps and hold +10.2 ps over both modes and three corners, power
 
 As on the base, the router is pessimistic on register paths and at most a few
 picoseconds optimistic on SRAM read paths, within the 40 ps repair margin.
+
+Record of the derivative
+------------------------
+
+``make signoff-compact-tool SIGNOFF_FLAGS=--record`` on the working build of
+try 4 (commit ``62e6781``) ended ``SIGNOFF PASS hirta_mtm_compact: 28
+passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``
+and wrote the derivative's 18 rows of ``runs/signoff.csv``: setup
++70.279 ps, hold +10.215 ps, power 83.684 mW, die 39,750.9 um2, cell area
+17,338.7 um2, wire length 879,950 um. A run under ``--release`` compares its
+figures with these rows. The rows of the three other revisions did not change.
