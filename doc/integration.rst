@@ -395,7 +395,14 @@ so that no view of one footprint can be paired with one of the other, and
 sign-off judged under the module name ``hirta_mtm``, renamed, and the views
 check of the derivative shows that they differ from those by the name alone.
 
-The pin map below was read from ``hirta_mtm_compact.lef``. Every pin shape is
+.. image:: images/hirta_mtm_compact_routed.png
+   :width: 480
+   :alt: routed layout of hirta_mtm_compact
+
+The picture shows the routed derivative, drawn by
+``make compact-picture-routed`` from the final DEF (``b0caddcd...``) that
+release-1.3 rebuilt byte for byte. The pin map below was read from
+``hirta_mtm_compact.lef``. Every pin shape is
 0.24 um deep and 0.024 um wide, and positions run along the edge from the
 south-west corner.
 
@@ -424,7 +431,8 @@ feed points.
 
 The sign-off command's power of the derivative at the workload, typical
 corner, 909 ps, split by ``scripts/power_split.py`` (working build, run
-compact-2), is about the base's. Its clock network has 1,715 cells against
+compact-2, whose final DEF release-1.3 rebuilt byte for byte), is about the
+base's. Its clock network has 1,715 cells against
 1,092 and draws 1.1 mW more.
 
 ===================  ==============  ==============

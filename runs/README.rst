@@ -326,3 +326,12 @@ sign-off. Area is the design area that the tool reports (synthesis: standard cel
      - 0 (router)
      - 22,553
      - :doc:`2026-12-24_compact_derivative`
+   * - release-1.3
+     - make signoff, three revisions and the compact derivative
+     - +52.6 / +13.2 / +7.7 / +70.3 (sign-off)
+     - 0
+     - +9.8 / +10.2 (sign-off)
+     - 0
+     - 0 (deck)
+     - 22,496 / 22,553
+     - :doc:`2026-12-24_release_1_3`
