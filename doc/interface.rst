@@ -240,8 +240,9 @@ The ready outputs come from flops and never depend on valid in the same cycle.
 A sender may raise or drop its valid and change its data in any cycle, and only
 the words that move count. The block keeps ``cand_valid``, ``cand_data`` and
 ``cand_last`` unchanged while ``cand_ready`` is 0, and drops ``cand_valid``
-only after a transfer with no next word. The sorter may hold ``cand_ready`` at
-1 without a word.
+only after a transfer. Within an event ``cand_valid`` may be 0 between words
+while later rounds are decided. The sorter may hold ``cand_ready`` at 1
+without a word.
 
 Events are framed as :ref:`event-framing` in :doc:`plan` describes. Each event
 gives at least one candidate word, and the events leave in arrival order.
@@ -266,8 +267,8 @@ state after the transfer of its own cycle, including a transfer at that edge.
 ``stub_ready`` is 1 only when every one of these holds:
 
 - Every track of the current stub event's track event has been written into
-  the banks. In the cycle after each ``stub_last`` transfer ``stub_ready`` is
-  0, and it stays 0 until the next event's tracks have been written.
+  the banks. After each ``stub_last`` transfer ``stub_ready`` is 0 until the
+  next event's tracks have been written, which may already be the case.
 - The engine that takes the next stub has room. Stub k of an event goes to
   engine k mod ``MATCH_ENGINES``, and each engine queues four stubs.
 
@@ -331,7 +332,9 @@ Bits     Field    Access  Reset  Description
 [31:1]            R       0      reserved, writes ignored
 =======  =======  ======  =====  ====================================================
 
-``presetn`` clears ``CONTROL``. ``rst_n`` does not.
+A write takes effect at the rising ``pclk`` edge at which ``apb_pready``
+rises, one edge before the access ends. ``presetn`` clears ``CONTROL``.
+``rst_n`` does not.
 
 STATUS
 ~~~~~~
@@ -355,11 +358,13 @@ Bits        Field            Access  Description
 [31:9]                       R       reserved, 0
 ==========  ===============  ======  ===================================================
 
-Bits 2 to 5 live in the ``clk`` domain. They are cleared by ``rst_n`` and by
-writing 1 to them, and ``presetn`` leaves them alone. Bits 0, 2 to 5 and 8
-reach ``pclk`` through synchronizers, and a read shows them two or three
-``pclk`` cycles late. A read that starts after a write of ``STATUS`` has ended
-shows the bits it cleared at 0, unless the event has happened again.
+Bits 2 to 5 live in the ``clk`` domain and are set there at the second rising
+``clk`` edge after the stub word or track beat that causes them moves. They
+are cleared by ``rst_n`` and by writing 1 to them, and ``presetn`` leaves them
+alone. Bits 0, 2 to 5 and 8 reach ``pclk`` through synchronizers, and a read
+shows them two or three ``pclk`` cycles late. A read that starts after a write
+of ``STATUS`` has ended shows the bits it cleared at 0, unless the event has
+happened again.
 
 Every write of ``STATUS`` clears ``clk_reset`` at once if its bit 1 is 1, and
 passes bits 2 to 5 through the handshake to clear the error bits written as 1.
@@ -460,7 +465,11 @@ the order is free, no candidate word depends on it.
        reached the table, so write the entry again.
    * - A ``STATUS`` write while the ``clk`` domain is in reset.
      - ``clk_reset`` is cleared if bit 1 is 1, and the access ends with
-       ``apb_pslverr``. The reset clears the error bits anyway.
+       ``apb_pslverr``. The reset clears the error bits anyway. A write that
+       starts within four ``pclk`` cycles before ``rst_n`` rises may instead be
+       carried out as if the reset had not been there. After a write that
+       starts within four ``pclk`` cycles after ``rst_n`` falls,
+       ``clk_reset`` may read 1, because the reset sets it again.
    * - An error bit is set in the cycle in which a write clears it, or
        ``clk_in_reset`` rises in the cycle in which a write clears
        ``clk_reset``.

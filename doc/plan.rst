@@ -30,7 +30,9 @@ Main clock ``clk``             1.10 GHz (909 ps), 1.15 GHz (869.6 ps) after the 
 APB clock ``pclk``             100 MHz, asynchronous to ``clk``
 Match engines                  8
 Stubs and tracks per event     at most 16 and 40
-Event interval                 at most 20 cycles for conflict-free events (55 M events/s)
+Event interval                 at most 20 cycles for events without bank
+                               conflicts, in up to four rounds and with no
+                               refill (55 M events/s)
 Latency                        at most 36 cycles from the last stub to the first candidate
 =============================  ===========================================
 
@@ -329,12 +331,13 @@ and what those models leave out are specified in :doc:`crossbar_protocol`.
 Latency and throughput budget
 -----------------------------
 
-In a conflict-free event with 16 stubs, each window covering two banks of 5
-tracks, the engines score 16 x 10 = 160 pairs. Each engine scores one pair a
-cycle, so the event occupies the engines for 160 / ``MATCH_ENGINES`` = 20
-cycles. The track port needs the same 20 cycles for 40 tracks at two a beat,
-and the eight banks need 20 cycles for 160 reads. At 1.10 GHz one event every
-20 cycles is 55 M events/s.
+Take an event with 16 stubs, each window covering two banks of 5 tracks,
+without bank conflicts, in up to four rounds and with no refill. The engines
+score 16 x 10 = 160 pairs. Each engine scores one pair a cycle, so the event
+occupies the engines for 160 / ``MATCH_ENGINES`` = 20 cycles. The track port
+needs the same 20 cycles for 40 tracks at two a beat, and the eight banks need
+20 cycles for 160 reads. At 1.10 GHz one event every 20 cycles is
+55 M events/s.
 
 Every engine starts the fetches of an event in the same cycle. Stubs arrive
 one a cycle, so an engine that started on its own first stub would run one
@@ -412,11 +415,16 @@ at 1. ``presetn`` clears ``CONTROL.run``, so after power-up, with both resets
 applied, a write of 1 opens the ports. While ``run_sync`` is 1, both ports
 accept events.
 
-When ``run_sync`` falls, the block stops at an event boundary. It latches a
-stop count, which for each port is the number of events completed at that port
-plus one if an event has begun there but not ended, and it takes the larger of
-the two. Each port then accepts words until it has completed that many events,
-and closes. Both ports therefore finish the highest event begun on either port,
+When ``run_sync`` falls, the block stops at an event boundary. ``run_sync``
+falls at the second rising ``clk`` edge after ``CONTROL.run`` falls. If
+``CONTROL.run`` falls inside the setup and hold window of an edge, that edge
+counts as the first, and ``run_sync`` falls at the second or the third. The
+block latches a stop count, which for each port is the number of events
+completed at that port plus one if an event has begun there but not ended, and
+it takes the larger of the two. An event can still begin on either port at the
+first ``clk`` edge after ``run_sync`` falls, and the stop count includes it.
+Each port then accepts words until it has completed that many events, and
+closes. Both ports therefore finish the highest event begun on either port,
 and the pairing of stub and track events stays intact. If tracks run ahead of
 stubs, the stub port still takes the stub events whose tracks have begun, and
 the neighbour that sends stubs must supply them. A new rising edge of
@@ -437,10 +445,10 @@ The read-after-write rule
 No read reaches a bank row before the row has been written. The stub port
 takes the stubs of an event only once every track of that event has left the
 write queues and been written into its bank ("tracks written"). After each
-``stub_last`` transfer, ``stub_ready`` stays low until the next event's tracks
-have been written. The flop that drives ``stub_ready`` sees ``stub_valid`` and
-``stub_last`` at the pins, so it can hold back the last stub before it has
-been registered.
+``stub_last`` transfer, ``stub_ready`` is low until the next event's tracks
+have been written, which may already be the case. The flop that drives
+``stub_ready`` sees ``stub_valid`` and ``stub_last`` at the pins, so it can
+hold back the last stub before it has been registered.
 
 The margin follows from the pipeline. If the last track of an event is written
 at clock edge W, the tracks-written count changes at edge W, ``stub_ready``
