@@ -31,6 +31,14 @@ foreach macro {fakeram7_256x32 fakeregfile_128x64} {
   set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$macro]
 }
 
+# Raise the SRAM setup and hold requirements by 10% as well, because the
+# views give them at their typical values. The timer applies the late factor
+# to setup and the early one to hold, so both are 1.10.
+foreach macro {fakeram7_256x32 fakeregfile_128x64} {
+  set_timing_derate -early -cell_check 1.10 [get_lib_cells */$macro]
+  set_timing_derate -late -cell_check 1.10 [get_lib_cells */$macro]
+}
+
 # Hold scan_en at 0 in functional mode. It only selects the scan path of the
 # flops and the test enable of the clock gates, both idle in this mode.
 set_case_analysis 0 [get_ports scan_en]

@@ -368,8 +368,9 @@ Note these limits when you use the views:
   black boxes, because the kit has no layout for its SRAMs. DRC and LVS at the
   top must treat them as such.
 * The kit has typical timing only for the SRAMs, and the view of every corner
-  uses it. The constraints derate the macro arcs by 10% (0.90 early, 1.10 late)
-  to cover this. Every timing figure that rests on an SRAM model, the arrival
+  uses it. To cover this, the constraints derate the macro delays by 10%
+  (0.90 early, 1.10 late) and raise the macros' setup and hold requirements by
+  the same 10%. Every timing figure that rests on an SRAM model, the arrival
   at the SRAM clock pins included, is an estimate.
 * The timing model leaves out path exceptions given with ``-through`` or
   ``-to``, and the log of each timing view warns of it. This drops every

@@ -782,7 +782,9 @@ Timing plan
 
 Setup uncertainty is 27.3 ps (3% of the 1.10 GHz period) in both revisions,
 and hold uncertainty is 8 ps. Sign-off applies 5% derates, early and late, to
-cells and nets, and 10% to the SRAM macros, whose views are typical only. For
+cells and nets. The SRAM views are typical only, so the macros get 10%
+instead, both on their delays (0.90 early, 1.10 late) and on their setup and
+hold requirements, which grow by 10%. For
 the margins below, a flop (``DFFHQNx1_ASAP7_75t_R`` at the slow corner) takes
 about 100 ps from clock to output and 25 ps of setup. The SRAMs take 218 ps
 from clock to output and 50 ps of setup. Clock derate on the part of the tree
