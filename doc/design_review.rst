@@ -204,17 +204,18 @@ Found while deriving the budget and integrating
        table window.
      - ``+test=tables``
    * - g
-     - The engines are exactly saturated by the 160-pair event. When an event
-       needs a second round or a refill, its list set is freed late, and the
-       engines wait about three cycles for it before they start the event two
-       later. Fed back to back, three such events in eight gave an interval of
-       20.68 cycles and a latency that grew to 53.
+     - The engines are exactly saturated by the 160-pair event. With two list
+       sets, an event that needs later rounds frees its set late, and the
+       engines wait for it before they start the event two later. Fed back to
+       back, four-round events gave an interval of 23.9 cycles and a latency
+       that grew without bound.
      - medium
-     - None in the RTL. The goals are defined on conflict-free events whose
-       stubs all match in round 1, as the latency budget counts, and the
-       workload is drawn so. Events with later rounds cost throughput, which
-       the random run reports.
-     - ``+test=workload``, ``+test=random``
+     - Each engine holds three list sets, so that an event's arbitration
+       runs while the engines score the next two. The goals are defined on
+       events without bank conflicts, in up to four rounds and with no
+       refill. The workload holds four-round, three-round and drawn events,
+       and a four-round event keeps the arbiter busy for exactly 20 cycles.
+     - ``+test=workload``, ``arbitration_tb``
    * - h
      - Each bank writes one track a cycle. Tracks sent in phi order bring two
        tracks a beat into one bank, so the write queue fills and

@@ -443,8 +443,8 @@ the order is free, no candidate word depends on it.
        port waits for the tracks of its own event.
    * - ``cand_ready`` is 0 while the arbiter has words.
      - The words wait in the output queue (4 words) and the port register, and
-       the arbiter pauses. The engines go on scoring the next event into their
-       other list set, then the stub port stops, and the track port stops when
+       the arbiter pauses. The engines go on scoring the next two events into
+       their other list sets, then the stub port stops, and the track port stops when
        the slots or the bank rings are full. No word is lost or reordered.
    * - ``CONTROL.run`` falls while the two ports are at different events.
      - Both ports finish the highest event begun on either port and close.

@@ -186,9 +186,13 @@ Best-four lists and refill
 
 An engine scores one stub-track pair a cycle and keeps the best four in-window
 tracks of each stub in order, with the track fields that a candidate needs.
-The lists are held in two sets (the event number modulo 2), so one event can be
-in arbitration while the next is being scored. A list also records whether the
-stub had more in-window tracks than it holds.
+The lists are held in three sets, taken in turn by the events, so one event
+can be in arbitration while the next two are being scored. A round takes five
+cycles (the resolve, then four while the claims reach the engines and their
+new proposals return), so four rounds and the four cycles in which the claims
+clear take 20 cycles, and the arbitration of an event ends before the engines
+need its set again. A list also records whether the stub had more in-window
+tracks than it holds.
 
 When every entry of an unmatched stub's list has been claimed, the stub had
 more in-window tracks than the list holds and rounds remain, the engine refills
@@ -272,7 +276,7 @@ the east edge. APB, clocks, resets and scan are on the north edge.
      - stub input register
    * - ``match_engine`` (x8)
      - Stub queue, propagation by table, fetch sequencing, scoring, best-four lists, proposals and refill.
-     - ``fakeram7_256x32``, stub queue (4), two list sets
+     - ``fakeram7_256x32``, stub queue (4), three list sets
    * - ``xbar_request``
      - Port queues and the eight rotating-grant bank arbiters at the crossbar centre.
      - port queues (4 per engine)

@@ -138,7 +138,7 @@ module hirta_mtm
   logic [2*MATCH_ENGINES-1:0]                        prop_refill;
   logic [MAX_TRACKS-1:0]                             claims_north;
   logic [MAX_TRACKS-1:0]                             claims_south;
-  logic                                              arb_set;
+  logic [LIST_SET_BITS-1:0]                          arb_set;
   logic [2*MATCH_ENGINES-1:0]                        refill_start;
   logic [MATCH_ENGINES-1:0]                          refill_done;
   logic                                              set_free;

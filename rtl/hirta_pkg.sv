@@ -35,6 +35,8 @@ package hirta_pkg;
   localparam int TABLE_ADDRESS_BITS = 8;
   localparam int SCORE_BITS = 12;
   localparam int ROUND_BITS = 2;
+  localparam int LIST_SETS = 3;
+  localparam int LIST_SET_BITS = 2;
 
   // common field widths
   localparam int PHI_BITS = 12;
@@ -225,6 +227,11 @@ package hirta_pkg;
     input logic [STUB_INDEX_BITS-1:0] stub_index
   );
     return {1'b1, stub_index, track_index, round_minus_one, score, track_fields};
+  endfunction
+
+  // step a list set number, which wraps at LIST_SETS
+  function automatic logic [LIST_SET_BITS-1:0] next_list_set(input logic [LIST_SET_BITS-1:0] set);
+    return (32'(set) == LIST_SETS - 1) ? '0 : set + LIST_SET_BITS'(1);
   endfunction
 
 endpackage

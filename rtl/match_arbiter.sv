@@ -20,7 +20,7 @@ module match_arbiter
   input  logic [2*MATCH_ENGINES-1:0]                       prop_refill,
   output logic [MAX_TRACKS-1:0]                            claims_north,
   output logic [MAX_TRACKS-1:0]                            claims_south,
-  output logic                                             arb_set,
+  output logic [LIST_SET_BITS-1:0]                         arb_set,
   output logic [2*MATCH_ENGINES-1:0]                       refill_start,
   input  logic [MATCH_ENGINES-1:0]                         refill_done,
   output logic                                             set_free,
@@ -307,7 +307,14 @@ module match_arbiter
     end
   end
 
-  assign arb_set = arb_event[0];
+  // number the list sets in event order
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      arb_set <= '0;
+    end else if (finish && !ask_refill) begin
+      arb_set <= next_list_set(arb_set);
+    end
+  end
 
   // copy the claims for each engine row
   always_ff @(posedge clk) begin

@@ -50,7 +50,7 @@ module match_engine
   output logic [1:0][CAND_FIELD_BITS-1:0]        prop_fields,
   output logic [1:0]                             prop_refill,
   input  logic [MAX_TRACKS-1:0]                  claims,
-  input  logic                                   arb_set,
+  input  logic [LIST_SET_BITS-1:0]               arb_set,
   input  logic [1:0]                             refill_start,
   output logic                                   refill_done,
   input  logic                                   set_free
@@ -73,6 +73,7 @@ module match_engine
     logic [SLOT_BITS-1:0]                slot;
     logic                                position;
     logic [EVENT_COUNT_BITS-1:0]         event_number;
+    logic [LIST_SET_BITS-1:0]            set;
     logic [STUB_FIELD_BITS-1:0]          fields;
     logic [BANKS-1:0][COUNT_BITS-1:0]    counts;
   } stub_entry_t;
@@ -81,6 +82,7 @@ module match_engine
     logic [SLOT_BITS-1:0]                slot;
     logic                                position;
     logic [EVENT_COUNT_BITS-1:0]         event_number;
+    logic [LIST_SET_BITS-1:0]            set;
     logic [BANKS-1:0][COUNT_BITS-1:0]    counts;
     logic [PHI_BITS-1:0]                 phi;
     logic [ETA_BITS-1:0]                 eta;
@@ -92,6 +94,7 @@ module match_engine
     logic [SLOT_BITS-1:0]                slot;
     logic                                position;
     logic [EVENT_COUNT_BITS-1:0]         event_number;
+    logic [LIST_SET_BITS-1:0]            set;
     logic [BANKS-1:0][COUNT_BITS-1:0]    counts;
     logic signed [WIDE_BITS-1:0]         phi_low;
     logic signed [WIDE_BITS-1:0]         phi_high;
@@ -121,7 +124,7 @@ module match_engine
   } score_context_t;
 
   typedef struct packed {
-    logic                                set;
+    logic [LIST_SET_BITS-1:0]            set;
     logic                                position;
     logic                                refill;
     logic                                last;
@@ -165,6 +168,7 @@ module match_engine
   // event numbering and close queue
 
   logic [EVENT_COUNT_BITS-1:0]   close_count;
+  logic [LIST_SET_BITS-1:0]      close_set;
   logic [1:0]                    close_expected [CLOSE_DEPTH];
   logic [CLOSE_POINTER_BITS-1:0] close_write_pointer;
   logic [CLOSE_POINTER_BITS-1:0] close_read_pointer;
@@ -219,6 +223,7 @@ module match_engine
   assign incoming.slot = stub_slot;
   assign incoming.position = (32'(stub_index) >= MATCH_ENGINES);
   assign incoming.event_number = close_count;
+  assign incoming.set = close_set;
   assign incoming.fields = stub_fields;
   assign incoming.counts = stub_counts;
 
@@ -285,6 +290,7 @@ module match_engine
       t1.slot <= t0.slot;
       t1.position <= t0.position;
       t1.event_number <= t0.event_number;
+      t1.set <= t0.set;
       t1.counts <= t0.counts;
       t1.phi <= t0.fields[STUB_PHI_LSB +: PHI_BITS];
       t1.eta <= t0.fields[STUB_ETA_LSB +: ETA_BITS];
@@ -351,6 +357,7 @@ module match_engine
     p1_next.slot = t1.slot;
     p1_next.position = t1.position;
     p1_next.event_number = t1.event_number;
+    p1_next.set = t1.set;
     p1_next.counts = t1.counts;
     p1_next.phi_low = phi_low;
     p1_next.phi_high = phi_high;
@@ -370,13 +377,14 @@ module match_engine
 
   // fetch sequencer
 
-  fetch_plan_t                   stub_plan [2][2];
-  score_context_t                stub_context [2][2];
+  fetch_plan_t                   stub_plan [LIST_SETS][2];
+  score_context_t                stub_context [LIST_SETS][2];
   fetch_plan_t                   p1_plan;
   score_context_t                p1_context;
   fetch_plan_t                   start_plan;
   logic [EVENT_COUNT_BITS-1:0]   freed_count;
-  logic                          arb_set_copy;
+  logic [LIST_SET_BITS-1:0]      freed_set;
+  logic [LIST_SET_BITS-1:0]      arb_set_copy;
   logic [1:0]                    refill_waiting;
   logic [1:0]                    refill_running;
   logic [1:0]                    refill_finish;
@@ -384,7 +392,7 @@ module match_engine
   logic                          start_refill;
   logic                          start_normal;
   logic                          start;
-  logic                          start_set;
+  logic [LIST_SET_BITS-1:0]      start_set;
   logic                          start_position;
   logic                          start_empty;
   logic [EVENT_COUNT_BITS-1:0]   p1_distance;
@@ -393,7 +401,7 @@ module match_engine
   logic                          p1_released;
 
   logic                          job_active;
-  logic                          job_set;
+  logic [LIST_SET_BITS-1:0]      job_set;
   logic                          job_position;
   logic                          job_refill;
   logic [SLOT_BITS-1:0]          job_slot;
@@ -405,7 +413,7 @@ module match_engine
   logic [COUNT_BITS-1:0]         job_next_count;
 
   logic                          current_active;
-  logic                          current_set;
+  logic [LIST_SET_BITS-1:0]      current_set;
   logic                          current_position;
   logic                          current_refill;
   logic [SLOT_BITS-1:0]          current_slot;
@@ -458,7 +466,7 @@ module match_engine
   assign p1_context.kp = p1.kp;
   assign p1_context.weights = p1.weights;
 
-  // A stub may start once the list set of two events back is free.
+  // A stub may start once the list set of LIST_SETS events back is free.
   assign p1_distance = p1.event_number - freed_count;
 
   // Engines start an event together, so that even and odd engines sharing two banks stay on
@@ -480,7 +488,7 @@ module match_engine
   // Refills go first, because the arbiter waits for them.
   assign refill_pick = !refill_waiting[0];
   assign start_refill = !job_active && (refill_waiting != 2'b00);
-  assign start_normal = !job_active && (refill_waiting == 2'b00) && p1_valid && p1_released && (p1_distance < EVENT_COUNT_BITS'(2));
+  assign start_normal = !job_active && (refill_waiting == 2'b00) && p1_valid && p1_released && (p1_distance < EVENT_COUNT_BITS'(LIST_SETS));
   assign start = start_refill || start_normal;
   assign p1_take = start_normal;
 
@@ -491,7 +499,7 @@ module match_engine
       start_position = refill_pick;
     end else begin
       start_plan = p1_plan;
-      start_set = p1.event_number[0];
+      start_set = p1.set;
       start_position = p1.position;
     end
   end
@@ -573,8 +581,8 @@ module match_engine
   // keep the propagation of every started stub for scoring and refills
   always_ff @(posedge clk) begin
     if (start_normal) begin
-      stub_plan[p1.event_number[0]][p1.position] <= p1_plan;
-      stub_context[p1.event_number[0]][p1.position] <= p1_context;
+      stub_plan[p1.set][p1.position] <= p1_plan;
+      stub_context[p1.set][p1.position] <= p1_context;
     end
   end
 
@@ -764,11 +772,11 @@ module match_engine
 
   // best-four lists
 
-  logic [1:0][1:0]               list_clk;
-  logic [1:0][1:0]               list_write;
+  logic [LIST_SETS-1:0][1:0]     list_clk;
+  logic [LIST_SETS-1:0][1:0]     list_write;
   logic [MAX_TRACKS-1:0]         claim_copy;
-  logic [LIST_LENGTH-1:0]        list_valid [2][2];
-  list_entry_t [1:0][1:0][LIST_LENGTH-1:0] list_entry;
+  logic [LIST_LENGTH-1:0]        list_valid [LIST_SETS][2];
+  list_entry_t [LIST_SETS-1:0][1:0][LIST_LENGTH-1:0] list_entry;
 
   logic                          insert;
   list_entry_t                   new_entry;
@@ -817,13 +825,13 @@ module match_engine
   end
 
   always_ff @(posedge clk) begin
-    for (int s = 0; s < 2; s++) begin
+    for (int s = 0; s < LIST_SETS; s++) begin
       for (int j = 0; j < 2; j++) begin
         if (reset) begin
           list_valid[s][j] <= '0;
         end else if (list_write[s][j]) begin
           list_valid[s][j] <= merged_valid;
-        end else if ((clear_freed && freed_count[0] == 1'(s)) || (clear_refill && arb_set_copy == 1'(s) && refill_pick == 1'(j))) begin
+        end else if ((clear_freed && freed_set == LIST_SET_BITS'(s)) || (clear_refill && arb_set_copy == LIST_SET_BITS'(s) && refill_pick == 1'(j))) begin
           list_valid[s][j] <= '0;
         end
       end
@@ -832,9 +840,9 @@ module match_engine
 
   // Each list has its own clock gate and takes the merged entries whenever it is written, so the
   // list flops need no hold multiplexers.
-  for (genvar gs = 0; gs < 2; gs++) begin : g_set
+  for (genvar gs = 0; gs < LIST_SETS; gs++) begin : g_set
     for (genvar gj = 0; gj < 2; gj++) begin : g_list
-      assign list_write[gs][gj] = insert && s3_tag.set == 1'(gs) && s3_tag.position == 1'(gj);
+      assign list_write[gs][gj] = insert && s3_tag.set == LIST_SET_BITS'(gs) && s3_tag.position == 1'(gj);
 
       clock_gate u_list_gate (
         .clk(clk),
@@ -859,13 +867,13 @@ module match_engine
 
   logic                          pipe_complete;
   logic                          empty_complete;
-  logic                          empty_set;
+  logic [LIST_SET_BITS-1:0]      empty_set;
   logic                          empty_refill;
   logic                          empty_position;
-  logic [1:0][1:0]               normal_complete;
-  logic [1:0]                    completed [2];
+  logic [LIST_SETS-1:0][1:0]     normal_complete;
+  logic [1:0]                    completed [LIST_SETS];
   logic [1:0]                    completed_total;
-  logic                          done_parity;
+  logic [LIST_SET_BITS-1:0]      done_set;
   logic                          done_fire;
   logic [1:0]                    head_expected;
   logic [1:0]                    refill_waiting_next;
@@ -875,12 +883,12 @@ module match_engine
 
   // count the lists completed this cycle
   always_comb begin
-    for (int s = 0; s < 2; s++) begin
+    for (int s = 0; s < LIST_SETS; s++) begin
       normal_complete[s] = 2'd0;
-      if (pipe_complete && !s3_tag.refill && s3_tag.set == 1'(s)) begin
+      if (pipe_complete && !s3_tag.refill && s3_tag.set == LIST_SET_BITS'(s)) begin
         normal_complete[s] = normal_complete[s] + 2'd1;
       end
-      if (empty_complete && !empty_refill && empty_set == 1'(s)) begin
+      if (empty_complete && !empty_refill && empty_set == LIST_SET_BITS'(s)) begin
         normal_complete[s] = normal_complete[s] + 2'd1;
       end
     end
@@ -907,23 +915,26 @@ module match_engine
 
   // signal done for the oldest closed event
   assign head_expected = close_expected[close_read_pointer];
-  assign completed_total = completed[done_parity] + normal_complete[done_parity];
+  assign completed_total = completed[done_set] + normal_complete[done_set];
   assign done_fire = (close_pending != '0) && (completed_total >= head_expected);
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      completed[0] <= '0;
-      completed[1] <= '0;
-      done_parity <= 1'b0;
+      for (int s = 0; s < LIST_SETS; s++) begin
+        completed[s] <= '0;
+      end
+      done_set <= '0;
       done <= 1'b0;
       close_count <= '0;
+      close_set <= '0;
       close_write_pointer <= '0;
       close_read_pointer <= '0;
       close_pending <= '0;
       freed_count <= '0;
+      freed_set <= '0;
     end else begin
-      for (int s = 0; s < 2; s++) begin
-        if (done_fire && done_parity == 1'(s)) begin
+      for (int s = 0; s < LIST_SETS; s++) begin
+        if (done_fire && done_set == LIST_SET_BITS'(s)) begin
           completed[s] <= completed[s] + normal_complete[s] - head_expected;
         end else begin
           completed[s] <= completed[s] + normal_complete[s];
@@ -931,16 +942,18 @@ module match_engine
       end
       done <= done_fire;
       if (done_fire) begin
-        done_parity <= !done_parity;
+        done_set <= next_list_set(done_set);
         close_read_pointer <= close_read_pointer + CLOSE_POINTER_BITS'(1);
       end
       if (close_valid) begin
         close_count <= close_count + EVENT_COUNT_BITS'(1);
+        close_set <= next_list_set(close_set);
         close_write_pointer <= close_write_pointer + CLOSE_POINTER_BITS'(1);
       end
       close_pending <= close_pending + (CLOSE_POINTER_BITS+1)'(close_valid) - (CLOSE_POINTER_BITS+1)'(done_fire);
       if (set_free) begin
         freed_count <= freed_count + EVENT_COUNT_BITS'(1);
+        freed_set <= next_list_set(freed_set);
       end
     end
   end
@@ -961,7 +974,7 @@ module match_engine
       refill_waiting <= '0;
       refill_running <= '0;
       refill_done <= 1'b0;
-      arb_set_copy <= 1'b0;
+      arb_set_copy <= '0;
     end else begin
       refill_waiting <= refill_waiting_next;
       refill_running <= refill_running_next;
@@ -972,34 +985,33 @@ module match_engine
 
   // proposals
 
-  logic [1:0][1:0][LIST_LENGTH-1:0] set_taken;
+  list_entry_t [1:0][LIST_LENGTH-1:0] arb_entry;
+  logic [1:0][LIST_LENGTH-1:0]   arb_valid;
   logic [1:0][LIST_LENGTH-1:0]   entry_taken;
   logic [1:0][LIST_LENGTH-1:0]   entry_open;
   logic [1:0]                    proposal_found;
   list_entry_t                   proposal [2];
 
-  // The claim lookups of both sets run in parallel and the set is chosen after them, to keep the
-  // set select off the path through the claim multiplexers.
+  // select the set under arbitration
   always_comb begin
-    for (int s = 0; s < 2; s++) begin
-      for (int j = 0; j < 2; j++) begin
-        for (int k = 0; k < LIST_LENGTH; k++) begin
-          set_taken[s][j][k] = claimed(claim_copy, list_entry[s][j][k].track);
-        end
-      end
+    for (int j = 0; j < 2; j++) begin
+      arb_entry[j] = list_entry[arb_set_copy][j];
+      arb_valid[j] = list_valid[arb_set_copy][j];
     end
   end
 
   // pick the first unclaimed entry
   always_comb begin
     for (int j = 0; j < 2; j++) begin
-      entry_taken[j] = set_taken[arb_set_copy][j];
-      entry_open[j] = list_valid[arb_set_copy][j] & ~entry_taken[j];
+      for (int k = 0; k < LIST_LENGTH; k++) begin
+        entry_taken[j][k] = claimed(claim_copy, arb_entry[j][k].track);
+      end
+      entry_open[j] = arb_valid[j] & ~entry_taken[j];
       proposal_found[j] = (entry_open[j] != '0);
-      proposal[j] = list_entry[arb_set_copy][j][LIST_LENGTH-1];
+      proposal[j] = arb_entry[j][LIST_LENGTH-1];
       for (int k = LIST_LENGTH - 2; k >= 0; k--) begin
         if (entry_open[j][k]) begin
-          proposal[j] = list_entry[arb_set_copy][j][k];
+          proposal[j] = arb_entry[j][k];
         end
       end
     end
@@ -1012,7 +1024,7 @@ module match_engine
     end else begin
       for (int j = 0; j < 2; j++) begin
         prop_valid[j] <= proposal_found[j];
-        prop_refill[j] <= (&list_valid[arb_set_copy][j]) && (&entry_taken[j]);
+        prop_refill[j] <= (&arb_valid[j]) && (&entry_taken[j]);
       end
     end
   end
@@ -1056,7 +1068,7 @@ module match_engine
     else $error("engine %0d: push and go of different events in one cycle", ENGINE);
 
   // the set under arbitration is a list set in use
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !start_refill || arb_set_copy == freed_count[0])
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !start_refill || arb_set_copy == freed_set)
     else $error("engine %0d: refill of a set that is not the oldest", ENGINE);
 
 endmodule
