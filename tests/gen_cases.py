@@ -307,53 +307,109 @@ def write_table(directory, table):
 
 # conflict-free 160-pair workload
 
-def workload_event(rng, table, addresses):
-    for _ in range(200):
-        # draw five tracks per bank, close to the boundary of its pair
-        by_bank = []
-        for bank in range(8):
-            boundary = (bank | 1) * 512
-            low = boundary - 24 if bank % 2 == 0 else boundary
-            by_bank.append(tracks_in(rng, 5, low, low + 23, -300, 300))
+FOUR_ROUNDS = "four-round"
+THREE_ROUNDS = "three-round"
+DRAWN = "drawn"
 
-        # Send the tracks round-robin over the banks, so that the two tracks of a beat never share a bank
-        # and no write queue fills.
-        tracks = [by_bank[bank][turn] for turn in range(5) for bank in range(8)]
 
-        # Stub k sits on engine k mod 8. Engines 2m and 2m+1 share the boundary of banks 2m and 2m+1,
-        # where the even engine fetches the lower bank first and the odd one the upper.
-        stubs = []
-        for pair in range(4):
-            boundary = (2 * pair + 1) * 512
-            targets = rng.shuffle(by_bank[2 * pair] + by_bank[2 * pair + 1])[:4]
-            for target in targets:
-                target = model.Track(target, 0)
-                while True:
-                    address = rng.pick(addresses)
-                    entry = model.Entry(table[address])
-                    pred_phi = min(max(target.phi + rng.between(-3, 3), boundary - 6), boundary + 5)
-                    word = stub_word(rng, table, address, pred_phi, target.tanl + rng.between(-2, 2))
-                    if word is not None and entry.phi_window >= 10:
-                        break
-                stubs.append(word)
+def workload_tracks(rng, drawn):
+    # Five tracks lie below the boundary of each bank pair, 3 apart, and five lie above it with a tanl
+    # 40 higher, outside the eta window of every stub aimed below. Drawn events add tanl jitter and
+    # random curvature.
+    by_bank = []
+    for pair in range(4):
+        boundary = (2 * pair + 1) * 512
+        for start, step, tanl in ((boundary - 2, -3, 100 * pair), (boundary + 1, 3, 100 * pair + 40)):
+            tracks = []
+            for rank in range(5):
+                if drawn:
+                    tracks.append(track_word(rng, start + step * rank, tanl + rng.between(-2, 2)))
+                else:
+                    tracks.append(track_word(rng, start + step * rank, tanl, curvature=0))
+            by_bank.append(tracks)
 
-        # deal the four stubs of pair m to stubs 2m, 2m+1, 2m+8 and 2m+9
-        stubs = [stubs[4 * ((index % 8) // 2) + 2 * (index // 8) + index % 2] for index in range(16)]
+    # Send the tracks round-robin over the banks, so that the two tracks of a beat never share a bank
+    # and no write queue fills.
+    return [by_bank[bank][turn] for turn in range(5) for bank in range(8)]
 
-        # keep an event whose stubs all have different best tracks, so that round 1 matches all 16
-        item = model.Event(stubs, tracks, table)
+
+def workload_stub(rng, table, addresses, pred_phi, pred_eta):
+    for _ in range(50):
+        word = stub_word(rng, table, rng.pick(addresses), pred_phi, pred_eta)
+        if word is not None:
+            return word
+    raise RuntimeError("no workload stub fits at phi %d" % pred_phi)
+
+
+def pair_stubs(pair):
+    return (2 * pair, 2 * pair + 1, 2 * pair + 8, 2 * pair + 9)
+
+
+def workload_event(rng, table, addresses, kind):
+    tracks = workload_tracks(rng, kind == DRAWN)
+
+    # Stub k sits on engine k mod 8, and stubs 2m, 2m+1, 2m+8 and 2m+9 cover banks 2m and 2m+1, where
+    # the even engine fetches the lower bank first and the odd one the upper. A built event aims them at
+    # 0 to 3 above the boundary and at the tanl of the lower bank, so that all four rank its tracks alike
+    # and one of them matches in each round. The three-round kind aims the fourth at the first track
+    # above the boundary instead, which it takes in round 1.
+    stubs = [None] * 16
+    for pair in range(4):
+        boundary = (2 * pair + 1) * 512
+        for rank, index in enumerate(pair_stubs(pair)):
+            if kind == DRAWN:
+                pred_phi = boundary + rng.between(-3, 6)
+                pred_eta = 100 * pair + rng.pick([0, 40]) + rng.between(-3, 3)
+            elif kind == THREE_ROUNDS and rank == 3:
+                pred_phi = boundary + 1
+                pred_eta = 100 * pair + 40
+            else:
+                pred_phi = boundary + rank
+                pred_eta = 100 * pair
+            stubs[index] = workload_stub(rng, table, addresses, pred_phi, pred_eta)
+    item = model.Event(stubs, tracks, table)
+
+    # check the rounds of every pair in a built event
+    expected = {FOUR_ROUNDS: [1, 2, 3, 4], THREE_ROUNDS: [1, 1, 2, 3]}.get(kind)
+    for pair in range(4):
+        rounds = sorted(match[0] for match in item.matches if match[1] in pair_stubs(pair))
+        if expected is not None and rounds != expected:
+            raise RuntimeError("%s workload event: pair %d matches in rounds %s" % (kind, pair, rounds))
+    return stubs, tracks, item
+
+
+def check_workload(table, items, measured_from):
+    for number, item in enumerate(items):
         if item.bank_reads(table) != [20] * 8 or item.engine_reads(table) != [20] * 8:
-            raise RuntimeError("workload event is not 20 reads per bank and engine")
-        if len(item.matches) == 16 and item.last_round == 1 and item.refills == 0:
-            return event(rng, stubs, tracks)
-    raise RuntimeError("no workload event matches every stub in round 1")
+            raise RuntimeError("workload event %d is not 20 reads per bank and engine" % number)
+        if item.refills:
+            raise RuntimeError("workload event %d needs a refill, which reads beyond its 160 pairs"
+                               % number)
+    last_rounds = [item.last_round for item in items[measured_from:]]
+    for rounds in (3, 4):
+        if rounds not in last_rounds:
+            raise RuntimeError("no workload event from event %d on needs %d rounds" % (measured_from, rounds))
 
 
 def workload(directory, table, rng):
-    addresses = addresses_where(table, lambda entry: entry.phi_window >= 12 and entry.eta_window >= 5)[:4]
-    events = [workload_event(rng, table, addresses) for _ in range(8)]
-    segments = [Segment("40 conflict-free 160-pair events back to back, 8 of them repeated 5 times",
-                        events, repeat=5, workload_figures=True)]
+    # Take phi windows of 17 or more, so that a stub aimed 3 above the boundary still reaches all five
+    # tracks below it.
+    addresses = addresses_where(table, lambda entry: entry.phi_window >= 17 and entry.eta_window >= 5)[:4]
+    kinds = rng.shuffle([FOUR_ROUNDS] * 8 + [THREE_ROUNDS] * 8 + [DRAWN] * 24)
+    workload_events = [workload_event(rng, table, addresses, kind) for kind in kinds]
+    items = [item for _, _, item in workload_events]
+
+    # Look for the late rounds from event 8 on, where the testbench starts to measure the interval.
+    check_workload(table, items, 8)
+    by_round = [sum(item.last_round == rounds for item in items) for rounds in range(1, model.ROUNDS + 1)]
+    print("workload   %d %s, %d %s and %d %s events, by last round 1-4: %s, per event: %s"
+          % (kinds.count(FOUR_ROUNDS), FOUR_ROUNDS, kinds.count(THREE_ROUNDS), THREE_ROUNDS,
+             kinds.count(DRAWN), DRAWN, "/".join(str(count) for count in by_round),
+             "".join(str(item.last_round) for item in items)))
+
+    events = [event(rng, stubs, tracks) for stubs, tracks, _ in workload_events]
+    segments = [Segment("40 conflict-free 160-pair events back to back, decided in up to four rounds",
+                        events, workload_figures=True)]
     return write_case(directory, "workload", table, segments)
 
 
