@@ -347,9 +347,9 @@ changed.
        settings that the base rebuilds from.
      - medium
      - The derivative is a product of its own, with its own utilization
-       target and tolerance (59 +- 3%) in its overlay and its own floorplan
-       check, which adds the outline limits. The base keeps the
-       specification's 47% and its frozen outline.
+       target and tolerance (66 +- 3% with three list sets) in its overlay and
+       its own floorplan check, which adds the outline limits. The base keeps
+       its own target (52 +- 3%) and its frozen outline.
      - ``make compact-check-floorplan`` on the placed DEF and
        ``make compact-check-floorplan-final`` on the final one, both in
        ``make signoff``; the base's floorplan check unchanged in CI

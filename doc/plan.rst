@@ -686,9 +686,11 @@ cycles that the latency budget has to spare. That was not needed.
 Floorplan
 ---------
 
-The outline is a rectangle of about 1.5:1 in which cells, taps and macros fill
-47% of the core after placement. The crossbar is wire-bound, which is why the
-utilization starts low. The macros take 8 x 351.1 um2 (tables, 8.36 x 42.0 um)
+The outline is a rectangle of about 1.5:1 in which cells, taps and macros
+filled 47% of the core after placement when it was fixed. The crossbar is
+wire-bound, which is why the utilization starts low. The three list sets of
+each engine (see :ref:`lists`) raised the netlist to 25,397 um2 after
+placement, so the outline now holds a utilization target of 52 +- 3%. The macros take 8 x 351.1 um2 (tables, 8.36 x 42.0 um)
 plus 8 x 280.9 um2 (banks, 8.36 x 33.6 um), which is 5,056 um2. A planning
 outline of about 210 x 140 um, taken as the core, leaves room for about
 8,800 um2 of cells and taps at 47%. The design synthesizes to 14,009 um2 of
@@ -700,7 +702,7 @@ Item                            Value
 ==============================  ==========================================
 die                             272.592 x 183.600 um
 core                            268.272 x 179.280 um, 2.16 um inside the die
-utilization, final layout       47.8%
+utilization, final layout       53%
 ==============================  ==========================================
 
 Data flows from west to east. The regions are given for the planning outline,
@@ -894,10 +896,13 @@ released.
 Outline
 ~~~~~~~
 
-Cells, scan flops, growth, taps and macros come to 22,515 um2 after placement
-(13,950.7 + 2,058.8 + 1,280.8 + 168.6 + 5,056.1 um2, the same netlist as the
-base). At a utilization target of 59% the core is 38,161 um2. The macro plan
-searches the placement grid (0.432 x 2.160 um) for the core nearest that area
+The outline was searched for the netlist with two list sets, which came to
+22,515 um2 after placement, at a utilization target of 59% (a core of
+38,161 um2), and then frozen. With three list sets the cells, scan flops,
+growth, taps and macros come to 25,363 um2 (16,212.1 + 2,434.0 + 1,491.7 +
+169.4 + 5,056.1 um2, the same netlist as the base). The die limit holds the
+core near 38,300 um2, so the target is now 66 +- 3%, and the frozen outline
+gives 66.7%. The macro plan searches the placement grid (0.432 x 2.160 um) for the core nearest that area
 within three bounds:
 
 - a die of at most 40,038 um2, 80% of the base's 50,047.9 um2,
@@ -919,7 +924,7 @@ die                             272.592 x 183.600 um         245.376 x 162.000 u
 die area                        50,047.9 um2                 39,750.9 um2 (79.4%)
 core                            268.272 x 179.280 um         241.056 x 157.680 um
 aspect                          1.485:1                      1.515:1
-utilization target              47 +- 3%                     59 +- 3%
+utilization target              52 +- 3%                     66 +- 3%
 pad strips, west and east       48.8 um                      35.2 um
 pad strips, south and north     54.3 um                      43.5 um
 bump sites a rail               15                           15

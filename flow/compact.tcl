@@ -4,7 +4,7 @@
 # The outline is searched on the placement grid for the core nearest the target utilization, within the die area
 # limit and the aspect bounds, and with no strip between the outermost pads of a rail and the die edge longer than
 # the base's 48.8 um, since the drop in such a strip grows with the square of its length.
-set target_utilization 59.0
+set target_utilization 66.0
 set utilization_tolerance 3.0
 set aspect_ratio 1.5
 set aspect_tolerance 0.05

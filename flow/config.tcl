@@ -34,7 +34,7 @@ set allowed_orientations {R0 MY}
 # floorplan
 # The core is sized from the netlist: (cells + scan twins + growth + taps + macros) / target utilization.
 # The growth stands for repair buffers and sizing up to the placed stage.
-set target_utilization 47.0
+set target_utilization 52.0
 set utilization_tolerance 3.0
 set aspect_ratio 1.5
 set placement_growth 0.08
