@@ -54,7 +54,7 @@ module engine_tb;
   logic [1:0][CAND_FIELD_BITS-1:0]        prop_fields;
   logic [1:0]                             prop_refill;
   logic [MAX_TRACKS-1:0]                  claims = '0;
-  logic                                   arb_set = 1'b0;
+  logic [LIST_SET_BITS-1:0]               arb_set = '0;
   logic [1:0]                             refill_start = '0;
   logic                                   refill_done;
   logic                                   set_free = 1'b0;
@@ -538,7 +538,7 @@ module engine_tb;
     logic [MAX_TRACKS-1:0] mask;
     logic [1:0] refill_mask;
 
-    arb_set = 1'(e % 2);
+    arb_set = LIST_SET_BITS'(e % LIST_SETS);
     for (int j = 0; j < 2; j++) begin
       if (has_stub[e][j]) begin
         expected_list(e, j, '0, list);
