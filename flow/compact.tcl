@@ -12,6 +12,7 @@ set die_area_limit 40038.0
 set pad_strip_limit 48.8
 # outline found by the search and fixed after the drop check of the placed and routed derivative
 set frozen_outline {245.376 162.000}
+set strip_density_caps {}
 
 # power grid
 # The M8 and M9 straps stand 8.64 um apart for each net, against the base's 10.8 um. At the base's pitch the own

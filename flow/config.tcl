@@ -75,6 +75,10 @@ set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
 # outline fixed at RTL freeze, die width and height in um
 set frozen_outline {272.592 183.600}
+
+# Cap the cell density west of the first VSS bump column beside the bank row (x1 y1 x2 y2 in um, percent). The drop in
+# that 47 um strip grows with its length squared, and at 800 ps the own drop check read 3.05% on VSS there.
+set strip_density_caps {{2.16 60.0 45.0 120.0 35}}
 set bump_pitch 50.0
 set bump_size 16.0
 

@@ -25,9 +25,20 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 source $flow_dir/sram_gates.tcl
 place_sram_gates [ord::get_db_block] $sram_gate_master
 
+# Cap the density in the outer supply strips for the global placement only. Taps and SRAM gates are fixed inside
+# them, and the legalizer refuses fixed cells under a blockage.
+set strip_caps {}
+foreach cap $strip_density_caps {
+  lassign $cap x1 y1 x2 y2 density
+  lappend strip_caps [create_blockage -region [list $x1 $y1 $x2 $y2] -max_density $density]
+}
+
 # place globally
 global_placement -timing_driven -density $place_density
 report_design_area
+foreach cap $strip_caps {
+  odb::dbBlockage_destroy $cap
+}
 
 # stitch the chains by location
 source $flow_dir/scan_stitch.tcl
