@@ -11,10 +11,11 @@ PYTHON ?= python3
 mutant-proofs:
 	$(PYTHON) tests/mutants/prove_mutants.py --out $(MUTANT_BUILD) --timeout $(MUTANT_TIMEOUT) --jobs $(MUTANT_JOBS)
 
-# Survivors 2 and 14 are not proved (tests/mutants/survivors.rst). Run every bench run in the
-# four-state simulator with survivor_monitor beside it, and check that no refill starts without a
-# fetch (survivor 2), that the arbiter never evaluates or resolves within two cycles of a list
-# write in the set it arbitrates (survivor 14), and that every replay backlog pointer stays within
+# Survivor 19 and mutant 14 of the draw without the SRAM gates are not proved
+# (tests/mutants/survivors.rst). Run every bench run in the four-state simulator with survivor_monitor
+# beside it, and check that no refill starts without a fetch (survivor 19), that the arbiter never
+# evaluates or resolves within two cycles of a list write in the set it arbitrates (the old mutant 14),
+# and that every replay backlog pointer stays within
 # the backlog. A run without a pointer sample fails.
 SURVIVOR_BUILD ?= build/mutants/survivors
 SURVIVOR_PASS = awk '{ exit !(NF == 21 && $$5 == 0 && $$11 >= 3 && $$13 >= 3 \

@@ -4,14 +4,15 @@
 // beside the bench, reads the design by hierarchical names and judges nothing: it counts, and at the
 // end prints one MONITOR line. It is no part of the bench, which may not reach inside dut.
 //
-// Mutant 2: refill_finish[0] of engine 6 never comes from the path of a refill without fetches
+// Mutant 19: refill_finish[0] of engine 6 never comes from the path of a refill without fetches
 // (start_refill with an empty plan). The monitor counts refills and empty refills in every engine.
 //
-// Mutant 14: the list of engine 3, set 1, position 1 is clocked on the falling clk edge, half a cycle
-// before the rising edge that writes it in the design. Only a proposal register loaded at the rising
-// edge right after a list write differs, so the mutant shows only if the arbiter evaluates (or
-// resolves, which reads the engine's prop_fields directly) within two cycles of a write to a list of
-// the set under arbitration. The monitor gives the smallest such distance.
+// Mutant 14 of the draw without the SRAM gates: the list of engine 3, set 1, position 1 is clocked on
+// the falling clk edge, half a cycle before the rising edge that writes it in the design. Only a
+// proposal register loaded at the rising edge right after a list write differs, so the mutant shows
+// only if the arbiter evaluates (or resolves, which reads the engine's prop_fields directly) within
+// two cycles of a write to a list of the set under arbitration. The monitor gives the smallest such
+// distance.
 //
 // Backlog pointers: the three-entry replay backlog of every request port is read at read_pointer, and
 // synthesis warns that a two-bit index can pass its end. The monitor counts every sample of the read

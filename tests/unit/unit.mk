@@ -15,6 +15,7 @@ UNIT_SOURCES_arbitration_tb := rtl/hirta_pkg.sv models/ICGx1_ASAP7_75t_R.sv mode
   models/fakeregfile_128x64.sv rtl/clock_gate.sv rtl/table_ram.sv rtl/bank_ram.sv rtl/track_bank.sv \
   rtl/track_ingest.sv rtl/stub_ingest.sv rtl/xbar_request.sv rtl/xbar_return.sv rtl/match_engine.sv \
   rtl/match_arbiter.sv rtl/cand_output.sv
+UNIT_SOURCES_run_control_tb := rtl/hirta_pkg.sv rtl/run_control.sv
 
 UNIT_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -j $(UNIT_JOBS) --build-jobs $(UNIT_JOBS)
 
