@@ -13,15 +13,16 @@ Three databases are delivered. First silicon uses the base, the ECO revision
 is for the next stepping of the track-finder link, and the speed grade is a
 third revision of the same base at 1.25 GHz.
 
-==========  ===================  ==========================  ==========================
+==========  ===================  ==========================  ==============================
 Revision    ``clk``              Database                    Made by
-==========  ===================  ==========================  ==========================
-base        1.10 GHz (909 ps)    ``build/layout/5_final.*``  ``make final`` at the
-                                                             commit of release 1.2
-ECO         1.15 GHz (869.6 ps)  ``build/eco/6_eco.*``       ``make eco`` on the base
-1.25 GHz    1.25 GHz (800 ps)    ``build/eco1250/``          ``make eco1250`` on the
-                                 ``round2_vt_swap.*``        base
-==========  ===================  ==========================  ==========================
+==========  ===================  ==========================  ==============================
+base        1.10 GHz (909 ps)    ``build/layout/5_final.*``  ``make final`` at the commit
+                                                             of release 1.4
+ECO         1.15 GHz (869.6 ps)  ``build/eco/6_eco.*``       ``make eco`` on the base at
+                                                             the commit of release 1.4
+1.25 GHz    1.25 GHz (800 ps)    ``build/eco1250/``          ``make eco1250`` on the base
+                                 ``round2_vt_swap.*``        at the commit of release 1.4
+==========  ===================  ==========================  ==============================
 
 Round 0 of the ECO (``make eco-round0``) timed the base at 869.6 ps with its
 extracted parasitics and found nothing to repair, so no round edits the base.
@@ -30,7 +31,7 @@ SPEF and GDS are byte for byte those of the base. Both revisions therefore have
 the same placement, wiring, clock tree and pins, and differ only in the period
 that their constraints and views carry.
 
-The speed grade's two rounds swapped 1,721 data-path cells (1.57% of the
+The speed grade's two rounds swapped 1,825 data-path cells (1.50% of the
 instances) to a faster threshold flavour. A swap keeps the cell's size,
 pins and place, so the speed grade has the base's placement, wiring, clock
 tree and pins too. Its netlist, DEF, SPEF and GDS differ from the base's only
@@ -39,17 +40,18 @@ in the masters of those cells.
 ===========================  =========  ========  ===============================
 Database and period          Setup      Hold      Run
 ===========================  =========  ========  ===============================
-base at 909 ps               +50.4 ps   +10.4 ps  ``make setup-headroom``, hold
+base at 909 ps               +52.1 ps   +7.3 ps   ``make setup-headroom``, hold
                                                   from ``make eco-round0``
-base at 869.6 ps             +11.0 ps   +10.4 ps  ``make eco-round0``
-base at 800 ps               -58.6 ps   +10.4 ps  ``make eco1250-round0``
-speed grade at 800 ps        +12.0 ps   +10.4 ps  ``make eco1250-timing``
+base at 869.6 ps             +12.7 ps   +7.3 ps   ``make eco-round0``
+base at 800 ps               -56.9 ps   +7.3 ps   ``make eco1250-round0``
+speed grade at 800 ps        +12.0 ps   +7.3 ps   ``make eco1250-timing``
 ===========================  =========  ========  ===============================
 
 Setup is the worst slack of the functional mode at the slow corner, and hold the
 worst over both modes at the slow and fast corners. Both runs use the extracted
 parasitics, the 5% derates and the driving cell of the constraints. The
-speed grade's rounds are recorded in ``runs/2026-12-24_eco_revisions_1_2.rst``.
+figures are those of run release-1.4, whose record
+(``runs/2026-12-25_release_1_4.rst``) also gives the speed grade's rounds.
 
 Clocks
 ------
@@ -71,47 +73,47 @@ delay. The
 table gives it from two sources for the rising edge of ``clk``. The Liberty
 columns are the clock-tree arcs of the timing views at an input transition of
 0 ps, which a top-level timer adds to the block's arcs. The other columns are
-``make clock-report`` on the base layout of release 1.2. It walks all 28,077
-sinks (15,881 flops on the tree, 12,172 flops behind 49 clock gates, and the
+``make clock-report`` on the base layout of release-1.4. It walks all 33,223
+sinks (17,347 flops on the tree, 15,852 flops behind 89 clock gates, and the
 24 SRAM clock pins, each behind its own gate) and takes the mean of each
 sink's early and late arrival.
 
-=======  ====================  ======================  ==================
+=======  ====================  ======================  ======================
 Corner   Liberty views,        ``make clock-report``,  ``make clock-report``,
          min / max             earliest / latest       skew
-=======  ====================  ======================  ==================
-slow     217.1 / 261.4 ps      238.1 / 269.4 ps        31.3 ps
-typical  166.8 / 202.5 ps      181.2 / 207.4 ps        26.2 ps
-fast     140.0 / 171.3 ps      150.3 / 174.3 ps        24.0 ps
-=======  ====================  ======================  ==================
+=======  ====================  ======================  ======================
+slow     223.7 / 263.9 ps      244.5 / 273.1 ps        28.6 ps
+typical  174.7 / 203.9 ps      188.8 / 208.3 ps        19.5 ps
+fast     146.2 / 175.4 ps      156.0 / 177.8 ps        21.8 ps
+=======  ====================  ======================  ======================
 
-The two sources differ by 3 to 21 ps, mostly because the clock report reads
-the functional constraints, whose ``BUFx2_ASAP7_75t_R`` driving cell on
-``clk`` adds delay at the port. The views are written without it. With the
-views' copy of the constraints
-(``CLOCK_SDC=build/views/sdc/hirta_mtm_func_undriven.sdc``) the same report
-gives 223.5 to 254.7 ps at the slow corner, 171.5 to 197.7 ps at the typical
-corner and 143.5 to 167.6 ps at the fast corner. The rest, up to 7 ps, comes
-from the derates. The report takes the mean of the early and late arrivals,
-where the Liberty arcs divide each by its own 5% derate. The earliest
-sink is a flop of an engine at every corner, and the latest is
-``table_access_wdata[3]`` of engine 3. The SRAM clock pins arrive between
-them (at most 263.6 ps at the slow corner). The reports on the ECO database
-and on the speed grade's (``make eco-clock``, ``make eco1250-clock``) gave
-the same figures.
+The two sources differ by 2 to 21 ps, because the clock report reads the
+functional constraints, whose ``BUFx2_ASAP7_75t_R`` driving cell on ``clk``
+adds delay at the port, and the views are written without it. The derates
+add to the difference. The report takes the mean of the early and late
+arrivals, where the Liberty arcs divide each by its own 5% derate. The same
+report with the views' copy of the constraints
+(``CLOCK_SDC=build/views/sdc/hirta_mtm_func_undriven.sdc``), which would
+separate the two causes, was not run on this layout. The earliest sink is a
+flop of an engine at every corner, and so is the latest (``s3_fields[2]`` of
+engine 0 at the slow corner, ``prop_track[1]`` of engine 6 at the other
+two). The SRAM clock pins arrive between them (at most 258.2 ps at the slow
+corner). The reports on the ECO database and on the speed grade's
+(``make eco-clock``, ``make eco1250-clock``) gave the same figures.
 
-The timing views give these minimum periods. The views of the base and the
-ECO revision are the same to 0.0002 ps, and ``pclk`` is the same in all three.
+The timing views of release-1.4 give these minimum periods. The views of the
+base and the ECO revision are the same to 0.0002 ps, and ``pclk`` is the same
+in all three.
 
 =======  ======================  ======================  ========================
 Corner   ``clk``, base and ECO   ``clk``, 1.25 GHz       ``pclk``
 =======  ======================  ======================  ========================
-slow     858.6 ps                788.0 ps                1,088.0 ps
-typical  671.4 ps                639.9 ps                823.9 ps
-fast     575.4 ps                562.0 ps                676.1 ps
+slow     856.9 ps                788.0 ps                1,106.5 ps
+typical  668.1 ps                641.5 ps                834.5 ps
+fast     576.0 ps                567.5 ps                680.8 ps
 =======  ======================  ======================  ========================
 
-At the slow corner ``clk`` thus has 50.4 ps of margin at 909 ps, 11.0 ps at
+At the slow corner ``clk`` thus has 52.1 ps of margin at 909 ps, 12.7 ps at
 869.6 ps and 12.0 ps for the speed grade at 800 ps, which are the worst setup
 slacks that the sessions writing the slow views report.
 
@@ -242,8 +244,8 @@ in all three revisions.
 In the ``shift`` mode every port has 4000 ps (40% of 10 ns) outside, against
 ``clk`` or ``pclk`` as its chain requires. The SDC views name the register
 whose clock pin stands for the mean arrival
-(``u_match_arbiter.winner_entry[1][731]`` for ``clk`` and
-``u_apb_cdc.payload_address[8]`` for ``pclk``), so they apply to the netlist
+(``g_engine[2].u_engine.g_set[0].g_list[1].entries[110]`` for ``clk`` and
+``u_apb_cdc.req`` for ``pclk``), so they apply to the netlist
 with its parasitics and not to the timing model.
 
 Power and IR drop
@@ -253,7 +255,7 @@ The block's static drop must stay within 3% of the supply on each rail, which
 is the block's share of the chip budget. The drops of the levels add, so the
 top must keep the drop from the package to the block's bump sites within the
 chip's budget less the block's 3%. The supply pins of the block are 25 VDD
-and 26 VSS straps on M9, 1.6 um wide, which run from south to north at a pitch
+and 25 VSS straps on M9, 1.6 um wide, which run from south to north at a pitch
 of 10.8 um for each net.
 
 Feed each rail at the bump sites of the bump plan (``make bump-plan``). The
@@ -261,50 +263,50 @@ pads are 16 um squares on a grid of 25 um centred on the outline, with VDD on
 the even columns and rows and VSS on the odd ones, so each rail has 15 sites
 on its own 50 um grid.
 
-====  ======================================  ======================
+====  ======================================  =========================
 Rail  x of the pad centres (um)               y of the pad centres (um)
-====  ======================================  ======================
+====  ======================================  =========================
 VDD   23.796, 73.796, 123.796, 173.796,       29.3, 79.3, 129.3
       223.796
 VSS   48.796, 98.796, 148.796, 198.796,       54.3, 104.3, 154.3
       248.796
-====  ======================================  ======================
+====  ======================================  =========================
 
-The sign-off command gave the figures below (its runs of release 1.2 on the
-three revisions). Power is taken at the typical corner (0.70 V, 25 C) over
-the workload window of the testbench, run at each revision's own clock, and
-the drop of each rail is solved from the feed points of the bump plan. The
-SRAM macros draw what their models give (the clock-pin energy of each edge
-that reaches them), and nothing is added for them. Every SRAM clock pin is
-gated with its port's enable, so a table draws about 0.4 mW at the workload
-and a bank about 4 mW, since its read port is busy in almost every cycle.
+The sign-off command gave the figures below (its runs of release-1.4). Power is taken at the typical corner
+(0.70 V, 25 C) over the workload window of the testbench, run at each
+revision's own clock, and the drop of each rail is solved from the feed points
+of the bump plan. The SRAM macros draw what their models give (the clock-pin
+energy of each edge that reaches them), and nothing is added for them. Every
+SRAM clock pin is gated with its port's enable, so a table draws about
+0.4 mW at the workload and a bank about 3.6 mW, since its read port is busy
+in almost every cycle.
 
-========================  =============  ===============  ===============
+========================  =============  ===============  ================
 Power, typical corner     Base, 909 ps   ECO, 869.6 ps    1.25 GHz, 800 ps
-========================  =============  ===============  ===============
+========================  =============  ===============  ================
 8 tables                  3.3 mW         3.4 mW           3.6 mW
-8 banks                   29.0 mW        30.3 mW          32.8 mW
-registers                 30.5 mW        31.9 mW          34.7 mW
-other logic               7.3 mW         7.6 mW           8.3 mW
-clock network and gates   12.5 mW        13.1 mW          14.2 mW
-total                     82.5 mW        86.1 mW          93.5 mW
+8 banks                   28.7 mW        30.0 mW          32.5 mW
+registers                 32.4 mW        33.9 mW          36.8 mW
+other logic               7.2 mW         7.5 mW           8.2 mW
+clock network and gates   14.2 mW        14.8 mW          16.1 mW
+total                     85.8 mW        89.5 mW          97.2 mW
 of which leakage          2.2 mW         2.2 mW           2.2 mW
-========================  =============  ===============  ===============
+========================  =============  ===============  ================
 
 =========  ==================  ==================  ==================  ============
 Rail       Base, 909 ps        ECO, 869.6 ps       1.25 GHz, 800 ps    Limit
 =========  ==================  ==================  ==================  ============
-VDD        12.7 mV (1.81%)     13.2 mV (1.89%)     14.4 mV (2.05%)     21 mV (3%)
-VSS        11.8 mV (1.69%)     12.4 mV (1.77%)     13.4 mV (1.92%)     21 mV (3%)
+VDD        11.1 mV (1.58%)     11.6 mV (1.65%)     12.6 mV (1.80%)     21 mV (3%)
+VSS        10.2 mV (1.46%)     10.7 mV (1.52%)     11.6 mV (1.65%)     21 mV (3%)
 =========  ==================  ==================  ==================  ============
 
-The worst VDD point is at a clock buffer at (151.3, 107.7) um, and the worst
-VSS point at another at (97.0, 88.0) um, in all three revisions. The power and
-the drop are estimates, because the SRAM power comes from the kit's abstract
-models. For a budget that does not rest on one workload, ``make ir-check``
+The worst VDD point is at the read clock gate of bank 2 at (97.2, 107.7) um,
+and the worst VSS point at a clock buffer at (81.6, 85.9) um, in all three
+revisions. The power and the drop are estimates, because the SRAM power comes
+from the kit's abstract models. For a budget that does not rest on one workload, ``make ir-check``
 gives the drop with a toggle rate of 0.1 at every data input, which loads the
-logic about twice as heavily: VDD 2.12% and VSS 2.38% for the base, 2.21% and
-2.49% at 869.6 ps, and 2.42% and 2.72% for the speed grade at 800 ps.
+logic about twice as heavily: VDD 1.92% and VSS 2.24% for the base, 2.01% and
+2.34% at 869.6 ps, and 2.19% and 2.54% for the speed grade at 800 ps.
 
 Hand-off views
 --------------
@@ -315,11 +317,12 @@ requires and carries the block's 388 ports. The databases must exist first
 (``make final``, then ``make eco`` and ``make eco1250``). ``make signoff`` builds
 them and the views in one run. The views land in ``build/views/base``,
 ``build/views/eco`` and ``build/views/1250``, each with its logs in ``logs/``.
-In release-1.1, ``make views views-check`` passed for all three revisions.
+In release-1.4, ``make views views-check`` passed for all three revisions
+and the derivative.
 
-=============================  ==============================================================
+=============================  ================================================================
 View                           Written from
-=============================  ==============================================================
+=============================  ================================================================
 ``hirta_mtm.gds``              a copy of the revision's GDS, in which the standard cells of the
                                kit are merged
 ``hirta_mtm.lef``              the database, as an abstract with the outline, the pins and
@@ -334,7 +337,7 @@ View                           Written from
 ``hirta_mtm_<mode>.sdc``       for ``func`` and ``shift``, the mode's constraints read at the
                                revision's period with all three corners loaded, with the
                                reference registers of the port budgets written out
-=============================  ==============================================================
+=============================  ================================================================
 
 The timing views leave out the driving cell because the model would count the
 ``clk`` port's driver into every arc, and the top brings its own. The SDC views
@@ -346,9 +349,9 @@ driving cell:
 =======  ================  ================  ================  ===============
 Corner   Setup, base       Setup, ECO        Setup, 1.25 GHz   Hold, all three
 =======  ================  ================  ================  ===============
-slow     +50.4 ps          +11.0 ps          +12.0 ps          +28.9 ps
-typical  +179.1 ps         +159.4 ps         +139.7 ps         +18.2 ps
-fast     +239.6 ps         +219.9 ps         +192.4 ps         +10.1 ps
+slow     +52.1 ps          +12.7 ps          +12.0 ps          +9.1 ps
+typical  +184.0 ps         +164.3 ps         +129.5 ps         +4.6 ps
+fast     +238.2 ps         +218.5 ps         +183.7 ps         +0.1 ps
 =======  ================  ================  ================  ===============
 
 The views of the base and the ECO revision are written from the same database and differ
@@ -356,7 +359,7 @@ only where the period enters. Between ``base`` and ``eco`` only the functional
 SDC view and the minimum periods of the timing views (by at most 0.0002 ps)
 differ, and every other view is the same file. The speed grade's LEF and
 shift SDC view equal the others. Its netlist, GDS and SPEF differ only in
-the masters of the 1,721 swapped cells, and its functional SDC and timing views
+the masters of the 1,825 swapped cells, and its functional SDC and timing views
 in the period and the swapped cells' delays.
 
 Limits of the views
@@ -390,9 +393,11 @@ clocks and port budgets at 1.10 GHz in 79.4% of its area (see the
 specification's section on it). It is not pin compatible with the base: the
 outline is 245.376 x 162.000 um, the pins keep their edges and their order
 but stand closer together, and the supply straps of M8 and M9 stand 8.64 um
-apart for each net. Every view carries the cell name ``hirta_mtm_compact``,
-so that no view of one footprint can be paired with one of the other, and
-``make views`` writes them to ``build/views/compact``. Each is the view that
+apart for each net. Its database (``build/compact/5_final.*``) is made by
+``make compact`` at the commit of release 1.4. Every view carries the cell
+name ``hirta_mtm_compact``, so that no view of one footprint can be paired
+with one of the other, and ``make views`` writes them to
+``build/views/compact``. Each is the view that
 sign-off judged under the module name ``hirta_mtm``, renamed, and the views
 check of the derivative shows that they differ from those by the name alone.
 
@@ -401,8 +406,8 @@ check of the derivative shows that they differ from those by the name alone.
    :alt: routed layout of hirta_mtm_compact
 
 The picture shows the routed derivative, drawn by
-``make compact-picture-routed`` from the final DEF (``b0caddcd...``) that
-release-1.3 rebuilt byte for byte. The pin map below was read from
+``make compact-picture-routed`` from the final DEF (``1cb4a950...``) that
+release-1.4 rebuilt byte for byte. The pin map below was read from
 ``hirta_mtm_compact.lef``. Every pin shape is
 0.24 um deep and 0.024 um wide, and positions run along the edge from the
 south-west corner.
@@ -431,23 +436,22 @@ ones, 15 sites a rail. ``signoff/hirta_mtm_compact_sources.toml`` lists the
 feed points.
 
 The sign-off command's power of the derivative at the workload, typical
-corner, 909 ps, split by ``scripts/power_split.py`` (working build, run
-compact-2, whose final DEF release-1.3 rebuilt byte for byte), is about the
-base's. Its clock network has 1,715 cells against
-1,092 and draws 1.1 mW more.
+corner, 909 ps, split by ``scripts/power_split.py`` (run release-1.4), is
+about the base's. Its clock network has 1,547 cells against 1,261 and draws
+0.7 mW more.
 
 ===================  ==============  ==============
 Part                 Derivative      Base
 ===================  ==============  ==============
 each table           0.41 mW         0.41 mW
-each bank            3.58 to 3.66    3.62 mW (mean)
+each bank            3.56 to 3.62    3.59 mW (mean)
                      mW
 SRAM clock gates     0.17 mW         0.17 mW
-clock network        13.43 mW        12.31 mW
-registers            30.68 mW        30.50 mW
-other logic          7.18 mW         7.25 mW
-total                83.7 mW         82.5 mW
+clock network        14.72 mW        14.00 mW
+registers            32.30 mW        32.39 mW
+other logic          7.33 mW         7.23 mW
+total                86.5 mW         85.8 mW
 ===================  ==============  ==============
 
-Its static drop is 1.61% on VDD and 1.64% on VSS by the sign-off command,
-and 2.96% and 2.20% by the own check at a toggle rate of 0.1, against 3%.
+Its static drop is 1.65% on VDD and 1.61% on VSS by the sign-off command,
+and 2.31% and 2.12% by the own check at a toggle rate of 0.1, against 3%.
