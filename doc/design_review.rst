@@ -407,3 +407,54 @@ Faults found while the derivative was built:
      - The step follows up to 16.
      - the clock tree stage of the derivative, and the scan shift through
        all 16 chains on its final netlist
+
+Release 1.4: arbitration rounds and SRAM checks
+-----------------------------------------------
+
+Faults found in the design, its constraints and its workload, and those
+found while the new layout was built:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - 23
+     - Events that need three or four rounds, fed back to back, gave an
+       interval of 23.87 cycles and a latency that grew to 99, since an
+       engine waited for the list set of the event two back (row g).
+     - high
+     - Each engine holds three list sets.
+     - ``arbitration_tb``, ``+test=workload``
+   * - 24
+     - The workload kept only events decided in round 1, so the interval,
+       latency and power goals were measured on them alone.
+     - high
+     - The workload is drawn from four-round, three-round and drawn events
+       without a filter on rounds, and leaves out only refills.
+     - ``+test=workload``, the generator's own check
+   * - 25
+     - The SRAM views were derated with ``-cell_delay`` alone, which leaves
+       the setup and hold requirements at their typical values, against the
+       55 ps of setup that the timing plan counts.
+     - medium
+     - Both modes also set ``-cell_check`` 1.10 early and late on the macros.
+     - every sign-off slack check, and the router's SRAM hold report
+   * - 26
+     - With the larger netlist, the own drop check at a toggle rate of 0.1
+       read 3.05% on VSS on the speed grade, 22 um west of the first VSS
+       bump column.
+     - medium
+     - The base's global placement caps the density at 35% in that strip
+       beside the bank row. Closer straps did not help.
+     - ``make ir-check`` on every revision
+   * - 27
+     - A mutant of run control's port permission after ``run_sync`` falls
+       survived the top testbench, whose stops all come with the slots full.
+     - low
+     - The unit bench ``run_control_tb`` checks the stop rule directly.
+     - ``make unit``

@@ -335,3 +335,12 @@ sign-off. Area is the design area that the tool reports (synthesis: standard cel
      - 0 (deck)
      - 22,496 / 22,553
      - :doc:`2026-12-24_release_1_3`
+   * - release-1.4
+     - three list sets and SRAM check derates: layouts in a clean clone, sign-off of three revisions and the compact derivative
+     - +55.2 / +15.8 / +16.2 / +70.6 (sign-off)
+     - 0
+     - +7.6 / +10.4 (sign-off)
+     - 0
+     - 0 (deck)
+     - 25,267 / 25,334
+     - :doc:`2026-12-25_release_1_4`
