@@ -17,8 +17,9 @@ leave for the sorter as 64-bit muon candidates, one a cycle.
 The block is one flat level, ``hirta_mtm``, in ASAP7. A flat run sees the
 engines, the banks and the crossbar between them together, and the crossbar
 sets both timing and congestion. The block was planned at about 50,000 cells
-after scan insertion and synthesizes to about 97,000 (see the first synthesis
-record in runs/), with 16 SRAM macros: one ``fakeram7_256x32`` propagation table per
+after scan insertion and synthesizes to about 108,000 with three list sets in
+each engine (about 97,000 with two, see the first synthesis record in runs/),
+with 16 SRAM macros: one ``fakeram7_256x32`` propagation table per
 match engine and eight ``fakeregfile_128x64`` track banks. The number of match
 engines is the parameter ``MATCH_ENGINES`` in the package ``hirta_pkg``. This
 specification is written for 8.
