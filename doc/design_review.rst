@@ -349,7 +349,9 @@ changed.
      - The derivative is a product of its own, with its own utilization
        target and tolerance (66 +- 3% with three list sets) in its overlay and
        its own floorplan check, which adds the outline limits. The base keeps
-       its own target (52 +- 3%) and its frozen outline.
+       the specification's 47% starting utilization and its frozen outline,
+       which now holds it at 52.5%. Its floorplan check holds that outline to
+       the expected 52 +- 3%.
      - ``make compact-check-floorplan`` on the placed DEF and
        ``make compact-check-floorplan-final`` on the final one, both in
        ``make signoff``; the base's floorplan check unchanged in CI

@@ -687,12 +687,15 @@ cycles that the latency budget has to spare. That was not needed.
 Floorplan
 ---------
 
-The outline is a rectangle of about 1.5:1 in which cells, taps and macros
-filled 47% of the core after placement when it was fixed. The crossbar is
-wire-bound, which is why the utilization starts low. The three list sets of
-each engine (see :ref:`lists`) raised the netlist to 25,397 um2 after
-placement, so the outline now holds a utilization target of 52 +- 3%. The macros take 8 x 351.1 um2 (tables, 8.36 x 42.0 um)
-plus 8 x 280.9 um2 (banks, 8.36 x 33.6 um), which is 5,056 um2. A planning
+The outline is a rectangle of about 1.5:1 at the required starting
+utilization of 47%, which cells, taps and macros filled after placement when
+it was fixed. The crossbar is wire-bound, which is why the utilization
+starts low. The base now misses that figure: with three list sets in each
+engine (see :ref:`lists`) the placed netlist is 25,397 um2, and the frozen
+outline holds it at 52.5% (52.8% expected). The floorplan check holds the
+outline to that expected utilization within 52 +- 3%. The macros take 8 x
+351.1 um2 (tables, 8.36 x 42.0 um) plus 8 x 280.9 um2 (banks, 8.36 x 33.6
+um), which is 5,056 um2. A planning
 outline of about 210 x 140 um, taken as the core, leaves room for about
 8,800 um2 of cells and taps at 47%. The design synthesizes to 14,009 um2 of
 cells, 16,060 um2 with scan flops, so the outline was derived from that area
@@ -918,19 +921,19 @@ at the 243.7 um that 59% at exactly 1.5:1 would give), and the drop in such a
 strip grows with its length squared. The search therefore lands just above
 the step:
 
-==============================  ===========================  ===========================
+==============================  ===========================  ===============================
 Item                            Base                         Compact derivative
-==============================  ===========================  ===========================
+==============================  ===========================  ===============================
 die                             272.592 x 183.600 um         245.376 x 162.000 um
 die area                        50,047.9 um2                 39,750.9 um2 (79.4%)
 core                            268.272 x 179.280 um         241.056 x 157.680 um
 aspect                          1.485:1                      1.515:1
-utilization target              52 +- 3%                     66 +- 3%
+utilization                     47% required, 52.5% placed   66 +- 3% target, 66.7% placed
 pad strips, west and east       48.8 um                      35.2 um
 pad strips, south and north     54.3 um                      43.5 um
 bump sites a rail               15                           15
 M8 and M9 strap pitch a net     10.8 um                      8.64 um
-==============================  ===========================  ===========================
+==============================  ===========================  ===============================
 
 The outline was fixed in the overlay once the search had found it and the
 own drop check had run on the routed layout.
