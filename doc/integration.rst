@@ -87,14 +87,15 @@ typical  174.7 / 203.9 ps      188.8 / 208.3 ps        19.5 ps
 fast     146.2 / 175.4 ps      156.0 / 177.8 ps        21.8 ps
 =======  ====================  ======================  ======================
 
-The two sources differ by 2 to 21 ps, because the clock report reads the
-functional constraints, whose ``BUFx2_ASAP7_75t_R`` driving cell on ``clk``
-adds delay at the port, and the views are written without it. The derates
-add to the difference. The report takes the mean of the early and late
-arrivals, where the Liberty arcs divide each by its own 5% derate. The same
-report with the views' copy of the constraints
-(``CLOCK_SDC=build/views/sdc/hirta_mtm_func_undriven.sdc``), which would
-separate the two causes, was not run on this layout. The earliest sink is a
+The two sources differ by 2 to 21 ps. The clock report reads the functional
+constraints, whose ``BUFx2_ASAP7_75t_R`` driving cell on ``clk`` adds 14.6,
+9.7 and 6.8 ps at the slow, typical and fast corners, and the views are
+written without it. With the views' copy of the constraints
+(``CLOCK_SDC=build/views/sdc/hirta_mtm_func_undriven.sdc``) the report lies
+3.0 to 6.2 ps inside the Liberty range at each end. It takes the mean of the
+early and late arrivals, where the Liberty arcs keep each with its own 5%
+derate (``runs/2026-12-24_router_signoff_correlation.rst``, section Release
+1.4 base). The earliest sink is a
 flop of an engine at every corner, and so is the latest (``s3_fields[2]`` of
 engine 0 at the slow corner, ``prop_track[1]`` of engine 6 at the other
 two). The SRAM clock pins arrive between them (at most 258.2 ps at the slow

@@ -98,3 +98,41 @@ router's timing leaves at least 6.7 ps at sign-off. These figures alone would
 allow about 8 ps, but an SRAM path with a longer output net could be more
 optimistic than the base shows, so the target stays at 12 ps. The released
 revisions were not rebuilt for it.
+
+Release 1.4 base
+----------------
+
+Both comparisons ran again on the base of release 1.4 (three list sets, DEF
+prefix ``a53f724f``), against the sign-off command's base run of that
+release on the same database. No stage was rebuilt. ``make slack-compare``::
+
+    compared: the 200 worst sign-off endpoints, sign-off slack 55.219 to 99.908 ps
+    difference router - sign-off: mean -8.92 ps, standard deviation 5.61 ps
+    router most optimistic:  +4.26 ps at g_engine[2].u_engine.p1[71]$_DFFE_PP_/D (router 96.06, sign-off 91.80)
+    router most pessimistic: -21.31 ps at u_match_arbiter.claims[32]$_DFFE_PP_/D (router 77.63, sign-off 98.94)
+    worst slack: router 52.06 ps, sign-off 55.22 ps
+
+The router is again pessimistic on average and at most 4.3 ps optimistic, on
+an SRAM read path, so the 12 ps target of the ECO rounds still stands. The
+class table above was not made again.
+
+``make clock-report`` with the timing views' copy of the functional
+constraints, which has no driving cell on ``clk``
+(``CLOCK_SDC=build/views/sdc/hirta_mtm_func_undriven.sdc``), separates the two
+causes of the gap between the clock report and the Liberty views:
+
+=======  ====================  ======================  ======================
+Corner   Liberty views,        clock report, no        clock report, with
+         min / max             driving cell            driving cell
+=======  ====================  ======================  ======================
+slow     223.7 / 263.9 ps      229.9 / 258.5 ps        244.5 / 273.1 ps
+typical  174.7 / 203.9 ps      179.1 / 198.6 ps        188.8 / 208.3 ps
+fast     146.2 / 175.4 ps      149.2 / 171.0 ps        156.0 / 177.8 ps
+=======  ====================  ======================  ======================
+
+The driving cell moves every sink by 14.6, 9.7 and 6.8 ps, and the skew is the
+same in both reports (28.6, 19.5 and 21.8 ps). Without it, the report lies
+inside the Liberty range by 3.0 to 6.2 ps at each end. The report takes the
+mean of each sink's early and late arrivals, and the views keep the early and
+late derates apart, which could account for up to 5% of the insertion (13 ps
+at the slow corner). The rest of the gap was not split further.
