@@ -100,3 +100,33 @@ signoff-eco-own:
 eco-ir: $(ECO_DIR)/6_eco.odb
 	$(MAKE) --no-print-directory ir-check IR_DB=$(ECO_DIR)/6_eco.odb IR_SPEF=$(ECO_DIR)/6_eco.spef IR_OUT=$(ECO_DIR)/ir \
 	  IR_PERIOD_PS=$(ECO_PERIOD_PS)
+
+# Exercise the round runner's placing path: a test round resizes and adds cells on a scratch copy of the base,
+# whose database is never delivered. The router must leave no marker, the edits must stay within the ECO rules,
+# and the netlist must stay equal to the base.
+ECO_RUNNER_DIR := $(BUILD)/eco-runner
+ECO_RUNNER_ROUND := tests/cases/eco/round_resize_buffer.tcl
+ECO_RUNNER_OUT := $(ECO_RUNNER_DIR)/round_test
+
+.PHONY: eco-runner-check
+eco-runner-check: $(LAYOUT_DIR)/5_final.odb
+	@rm -rf $(ECO_RUNNER_DIR)
+	@mkdir -p $(ECO_RUNNER_DIR)/reports
+	@echo "eco-runner: test round on a copy of the base"
+	$(ECO_TIMING_ENV) ECO_REPORTS=$(ECO_RUNNER_DIR)/reports ECO_IN_DB=$(LAYOUT_DIR)/5_final.odb \
+	  ECO_IN_SPEF=$(LAYOUT_DIR)/5_final.spef ECO_ROUND=$(ECO_RUNNER_ROUND) ECO_OUT=$(ECO_RUNNER_OUT) \
+	  $(PNR) eco/run_round.tcl > $(ECO_RUNNER_DIR)/round_test.log 2>&1 || { tail -n 20 $(ECO_RUNNER_DIR)/round_test.log; exit 1; }
+	@grep -E '^round round_test: [0-9]+ swapped' $(ECO_RUNNER_DIR)/round_test.log
+	@test -s $(ECO_RUNNER_OUT).odb
+	$(PYTHON) scripts/router_markers.py $(ECO_RUNNER_DIR)/reports/round_test_drc.rpt
+	$(PYTHON) scripts/eco_touched.py $(LAYOUT_DIR)/5_final.def $(ECO_RUNNER_OUT).def --limit 3.0 \
+	  | tee $(ECO_RUNNER_DIR)/touched.txt
+	@grep -qE '^eco_touched: resized +[1-9]' $(ECO_RUNNER_DIR)/touched.txt || { echo "eco-runner: no cell was resized"; exit 1; }
+	@grep -qE '^eco_touched: added +[1-9]' $(ECO_RUNNER_DIR)/touched.txt || { echo "eco-runner: no cell was added"; exit 1; }
+	$(MAKE) --no-print-directory equiv-netlists EQUIV_GOLDEN=$(LAYOUT_DIR)/5_final.v \
+	  EQUIV_REVISED=$(ECO_RUNNER_OUT).v EQUIV_NAME=eco-runner
+	$(ECO_TIMING_ENV) ECO_REPORTS=$(ECO_RUNNER_DIR)/reports ECO_TAG=round_test ECO_DB=$(ECO_RUNNER_OUT).odb \
+	  ECO_SPEF=$(ECO_RUNNER_OUT).spef $(PNR) eco/timing.tcl > $(ECO_RUNNER_DIR)/timing.log 2>&1 \
+	  || { tail -n 20 $(ECO_RUNNER_DIR)/timing.log; exit 1; }
+	@cat $(ECO_RUNNER_DIR)/reports/round_test_summary.txt
+	@echo "eco-runner: PASS, the placing path resized and added cells and routed them without a marker"

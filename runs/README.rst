@@ -344,3 +344,12 @@ sign-off. Area is the design area that the tool reports (synthesis: standard cel
      - 0 (deck)
      - 25,267 / 25,334
      - :doc:`2026-12-25_release_1_4`
+   * - eco-runner-1
+     - ECO test round on a scratch copy of the base at 869.6 ps, 44 cells resized and 8 added
+     - +22.5
+     - 0
+     - +10.5
+     - n/a
+     - 0 (router)
+     - not measured
+     - :doc:`2026-12-25_eco_runner_check`

@@ -6,6 +6,7 @@ ECO_CASES := tests/cases/eco
 ECO_SELFTEST_DIR ?= $(BUILD)/eco-checks-selftest
 ECO_TOUCHED := $(PYTHON) scripts/eco_touched.py
 CLOCK_COMPARE := $(PYTHON) scripts/clock_compare.py
+ROUTER_MARKERS := $(PYTHON) scripts/router_markers.py
 
 .PHONY: eco-checks-selftest
 
@@ -80,5 +81,13 @@ eco-checks-selftest:
 	  $(CLOCK_COMPARE) $(ECO_CASES)/clock_base.txt $(ECO_CASES)/clock_no_fast.txt; \
 	check clock-missing-file fail 'No such file' \
 	  $(CLOCK_COMPARE) $(ECO_CASES)/clock_base.txt $(ECO_CASES)/clock_absent.txt; \
+	check markers-none pass 'PASS, no marker' \
+	  $(ROUTER_MARKERS) $(ECO_CASES)/markers_none.rpt; \
+	check markers-two fail 'FAIL, 2 markers left' \
+	  $(ROUTER_MARKERS) $(ECO_CASES)/markers_two.rpt; \
+	check markers-unparsed fail 'holds no marker line' \
+	  $(ROUTER_MARKERS) $(ECO_CASES)/markers_unparsed.rpt; \
+	check markers-missing-file fail 'cannot read' \
+	  $(ROUTER_MARKERS) $(ECO_CASES)/markers_absent.rpt; \
 	echo "eco-checks: $$wrong cases wrong, logs in $(ECO_SELFTEST_DIR)"; \
 	test $$wrong -eq 0
