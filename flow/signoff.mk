@@ -138,3 +138,17 @@ slack-compare:
 	SLACK_DB=$(SLACK_LAYOUT)/5_final.odb SLACK_SPEF=$(SLACK_LAYOUT)/5_final.spef SLACK_SDC=$(SDC_FUNC) \
 	  SLACK_OUT=$(SLACK_LAYOUT)/reports/router_setup_slow.txt $(PNR) scripts/slack_endpoints.tcl > /dev/null
 	python3 scripts/slack_compare.py $(SLACK_LAYOUT)/reports/router_setup_slow.txt $(SLACK_SIGNOFF)/timing/func/SS/sta.tsv
+
+# The clk reference register of the port budgets, with its arrival against the mean arrival, as the routing stage's
+# repair reads the constraints on its global routes and as sign-off reads them on the extracted layout
+.PHONY: budget-reference
+budget-reference: $(LAYOUT_DIR)/3_cts.odb $(LAYOUT_DIR)/5_final.odb
+	@for stage in route final; do \
+	  if [ $$stage = route ]; then db=$(LAYOUT_DIR)/3_cts.odb; else db=$(LAYOUT_DIR)/5_final.odb; fi; \
+	  REFERENCE_DB=$$db REFERENCE_SPEF=$(LAYOUT_DIR)/5_final.spef REFERENCE_SDC=$(SDC_FUNC) REFERENCE_STAGE=$$stage \
+	    REFERENCE_THREADS=$(BACKEND_THREADS) $(PNR) scripts/budget_reference.tcl > $(LAYOUT_DIR)/reports/budget_reference_$$stage.log 2>&1; \
+	  grep '^budget_reference:' $(LAYOUT_DIR)/reports/budget_reference_$$stage.log; \
+	  if grep -q '^budget_reference: FAIL' $(LAYOUT_DIR)/reports/budget_reference_$$stage.log || \
+	     [ $$(grep -c '^budget_reference: ' $(LAYOUT_DIR)/reports/budget_reference_$$stage.log) -ne 2 ]; then \
+	    tail -n 5 $(LAYOUT_DIR)/reports/budget_reference_$$stage.log; exit 1; fi; \
+	done

@@ -136,3 +136,21 @@ inside the Liberty range by 3.0 to 6.2 ps at each end. The report takes the
 mean of each sink's early and late arrivals, and the views keep the early and
 late derates apart, which could account for up to 5% of the insertion (13 ps
 at the slow corner). The rest of the gap was not split further.
+
+The routing stage reads the functional constraints once more on its global
+routes' estimate, ahead of its repair. ``make budget-reference`` reads them
+as that stage does (its slew repair left out) and as sign-off does on the
+extracted layout, and prints the clk reference register against the mean
+arrival::
+
+    budget_reference: route slow mean 275.81 ps over 33215 sinks, reference g_engine[1].u_engine.g_set[0].g_list[1].entries[135]$_DFF_P_/CLK at 275.79 ps (-0.02)
+    budget_reference: route fast mean 180.32 ps over 33215 sinks, reference g_engine[1].u_engine.g_set[0].g_list[1].entries[135]$_DFF_P_/CLK at 180.33 ps (+0.01)
+    budget_reference: final slow mean 257.93 ps over 33215 sinks, reference g_engine[4].u_engine.g_set[0].g_list[1].entries[172]$_DFF_P_/CLK at 257.95 ps (+0.02)
+    budget_reference: final fast mean 166.49 ps over 33215 sinks, reference g_engine[4].u_engine.g_set[0].g_list[1].entries[172]$_DFF_P_/CLK at 166.48 ps (-0.02)
+
+The routing stage's repair therefore counts the port budgets from its own
+mean arrival, as sign-off does, and sees no shift against its registers. Its
+estimate puts every clk sink about 18 ps later at the slow corner and 14 ps
+later at the fast corner than the extraction, ports and registers alike.
+The script fails when the constraints choose no reference pin or a sink has
+no arrival, and was seen to fail on constraints without ``clk``.
